@@ -72,15 +72,35 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_in*}]
 set_output_delay {*}$core_outside -max 100 [get_ports {scan_out*}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out*}]
 
-# The stitch order puts the pclk flops ahead of core_clk flops where a chain
-# holds both, so a chain crosses from pclk to core_clk on a scan input.
-# scan_enable deselects it in this mode, so it gets the APB crossing's
-# one-period bound instead of the unrelated edge pair of the two clocks. The
-# scan inputs exist once the flow has swapped in scan flops, so synthesis
-# reads this section with nothing to match.
+# The stitch order puts the pclk flops at the head of a chain that holds
+# both kinds, so a chain crosses clocks twice at most: from scan_in, timed
+# on core_clk, into its first pclk flop, and from its last pclk flop into
+# the first core_clk flop. scan_enable deselects every scan input in this
+# mode, so these links carry no data. They get the APB crossing's
+# one-period bound in each direction instead of the nearest edge pair of
+# the two clocks, and no hold check, since the clocks share no edge. The
+# bounds name the pclk flops and their scan inputs rather than passing
+# through every scan input, which would slow the timer down badly. The scan
+# inputs exist once the flow has swapped in scan flops, so synthesis reads
+# this section with nothing to match.
 set scan_inputs [get_pins -quiet */SI]
 if {[llength $scan_inputs] > 0} {
-  set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -through $scan_inputs -to [get_clocks core_clk]
+  set pclk_flops [all_registers -clock pclk]
+  set pclk_scan_inputs [get_pins -quiet -of_objects $pclk_flops -filter "name == SI"]
+  set on_pclk [dict create]
+  foreach pin $pclk_scan_inputs {
+    dict set on_pclk [get_full_name $pin] 1
+  }
+  set core_scan_inputs {}
+  foreach pin $scan_inputs {
+    if {![dict exists $on_pclk [get_full_name $pin]]} {
+      lappend core_scan_inputs $pin
+    }
+  }
+  set_max_delay 941 -ignore_clock_latency -from $pclk_flops -to $core_scan_inputs
+  set_false_path -hold -from $pclk_flops -to $core_scan_inputs
+  set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to $pclk_scan_inputs
+  set_false_path -hold -from [get_clocks core_clk] -to $pclk_scan_inputs
 }
 
 # Resets

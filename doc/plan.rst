@@ -1017,6 +1017,14 @@ differ by one flop at most, well inside the 10% balance target (1,316 and
 1,317 flops in the first placed trial). A synchronizer's first stage is
 never the last flop of a chain, because it can go metastable.
 
+The 87 flops behind ``tau_clock_mux`` run on pclk in functional mode. In
+each chain they come first, ahead of the core_clk flops of the strip, so a
+chain crosses between the clocks at most twice: from scan_in into its first
+pclk flop, and from its last pclk flop into the first core_clk flop. The
+functional constraints bound both links by one core_clk period and give
+them no hold check, as for the APB crossing. In shift mode all flops are on
+core_clk and every link is timed as a normal path.
+
 .. list-table::
    :header-rows: 1
 

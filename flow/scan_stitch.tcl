@@ -58,6 +58,19 @@ for {set strip 0} {$strip < $chains} {incr strip} {
   set chain_flops [concat [serpentine [lrange $members 0 [expr {$half - 1}]] 1] \
     [serpentine [lrange $members $half end] 0]]
 
+  # Flops behind the test clock mux lead the chain, so that a chain crosses
+  # clocks only from pclk to core_clk, which is the crossing the SDC bounds
+  set mux_flops {}
+  set core_flops {}
+  foreach inst $chain_flops {
+    if {[on_core_clock $inst]} {
+      lappend core_flops $inst
+    } else {
+      lappend mux_flops $inst
+    }
+  }
+  set chain_flops [concat $mux_flops $core_flops]
+
   # scan_out is timed on core_clk, and a synchronizer's first stage may go
   # metastable, so the chain ends on another core_clk flop
   set end [llength $chain_flops]
@@ -122,6 +135,22 @@ unset scan_unstitched
 check_constraints
 check_supplies 0
 check_scan_chains 6_scan_stitch
+
+# No chain may pass from a core_clk flop back to one behind the test clock mux
+set table [open $report_dir/6_scan_stitch.scan_chains.tsv]
+gets $table
+set on_core [dict create]
+while {[gets $table line] >= 0} {
+  lassign [split $line \t] chain position name
+  set core [on_core_clock [$block findInst $name]]
+  if {!$core && [dict exists $on_core $chain]} {
+    utl::error FLW 44 "chain $chain passes from core_clk back to $name"
+  }
+  if {$core} {
+    dict set on_core $chain 1
+  }
+}
+close $table
 
 estimate_parasitics -placement
 write_db $flow_dir/6_scan_stitch.odb

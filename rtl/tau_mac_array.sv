@@ -179,7 +179,6 @@ module tau_mac_array
   logic [3:0] s1_count;
   logic [8:0] weight_select;
   logic [5:0] activation_select;
-  logic preload_low, preload_l2, load, pair;
   logic [3:0] post_shift;
 
   always_ff @(posedge clk) begin
@@ -264,15 +263,9 @@ module tau_mac_array
     end
   end
 
-  // Accumulator loads and post-processing shift
+  // Post-processing shift; the accumulator load controls are registered in
+  // each lane below
   shifts_t [1:0] shifts;
-
-  always_ff @(posedge clk) begin
-    preload_low <= s2_l1 || s2_l3;
-    preload_l2 <= s2_l2;
-    load <= s2_first;
-    pair <= s2_l3 || s2_l4;
-  end
 
   always_ff @(posedge clk) begin
     if (s3_l1) begin
@@ -527,6 +520,30 @@ module tau_mac_array
     logic [22:0] bias;
     logic [23:0] preload;
 
+    // Each lane registers its own copy of the load controls, so that no
+    // register drives more than one lane's 24 accumulator bits and bias
+    // gates. keep stops synthesis from merging the equal copies again. The
+    // copies run on the lane group's gated clock, which is on in every cycle
+    // in which an operation of the group is in s2, so they hold the s2 value
+    // whenever the accumulator takes them, and they share the accumulator's
+    // clock branch instead of adding the skew between gated and free-running
+    // branches to this path.
+    logic preload_low, preload_l2, load, pair;
+
+    (* keep *) always_ff @(posedge group_clk[l / 8]) begin
+      preload_low <= s2_l1 || s2_l3;
+      preload_l2 <= s2_l2;
+      load <= s2_first;
+    end
+
+    if (ACCUMULATES) begin : pair_control
+      (* keep *) always_ff @(posedge group_clk[l / 8]) begin
+        pair <= s2_l3 || s2_l4;
+      end
+    end else begin : no_pair
+      assign pair = 1'b0;
+    end
+
     assign weight = ({8{weight_select[0]}} & weight_bytes[BYTE_L1])
                   | ({8{weight_select[1]}} & weight_bytes[BYTE_L1 + 16])
                   | ({8{weight_select[2]}} & weight_bytes[BYTE_L2_0])
@@ -567,7 +584,7 @@ module tau_mac_array
         .activation(activation),
         .load(load),
         .preload(preload),
-        .pair_enable(1'b0),
+        .pair_enable(pair),
         .pair_product(16'd0),
         .product(partner_product[l / 2]),
         .accumulator(accumulator[l])

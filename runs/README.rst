@@ -47,3 +47,12 @@ and macros (3,898.5 um² of macros come on top).
      - not run
      - 10,192
      - ``trial-03.rst``
+   * - trial-04
+     - detailed placement
+     - 0 (worst slack +14.1)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 9,980
+     - ``trial-04.rst``

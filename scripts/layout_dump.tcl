@@ -15,8 +15,9 @@ foreach inst [$block getInsts] {
   } else {
     set kind cell
   }
-  set unit top
-  regexp {^([^./]+)\.} [$inst getName] -> unit
+  # Mapped gates carry no unit in their names, so only named cells are coloured
+  set unit logic
+  regexp {^(u_[^./]+)\.} [$inst getName] -> unit
   puts $out "$kind\t$unit\t[$box xMin]\t[$box yMin]\t[$box xMax]\t[$box yMax]"
 }
 foreach bterm [$block getBTerms] {

@@ -19,8 +19,9 @@ scale = width / (die_x1 - die_x0)
 height = int((die_y1 - die_y0) * scale) + 1
 image = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
 
-units = sorted({row[1] for row in rows if row[0] == "cell"})
+units = sorted({row[1] for row in rows if row[0] == "cell"} - {"logic"})
 colour_of = {unit: COLOURS[index % len(COLOURS)] for index, unit in enumerate(units)}
+colour_of["logic"] = (215, 215, 215)
 
 
 def fill(x0, y0, x1, y1, colour):
@@ -31,12 +32,14 @@ def fill(x0, y0, x1, y1, colour):
     image[max(top, 0):max(bottom, top + 1), max(left, 0):right] = colour
 
 
-for kind in ("tap", "cell", "macro", "pin"):
+for kind in ("tap", "logic", "cell", "macro", "pin"):
     for row in rows:
-        if row[0] != kind:
+        if row[0] != kind and not (kind == "logic" and row[0] == "cell" and row[1] == "logic"):
+            continue
+        if kind == "cell" and row[1] == "logic":
             continue
         x0, y0, x1, y1 = (int(value) for value in row[2:])
-        if kind == "cell":
+        if kind in ("cell", "logic"):
             fill(x0, y0, x1, y1, colour_of[row[1]])
         elif kind == "macro":
             fill(x0, y0, x1, y1, (128, 128, 128))
