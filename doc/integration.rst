@@ -180,8 +180,14 @@ Hand-off views
 --------------
 
 The Makefile builds every view from the routed database of a clean
-checkout. The targets are provided by the implementation flow and listed in
-the README once the flow reaches routing.
+checkout. ``make gds`` writes the layout to ``build/flow/final.gds``, and
+``make views`` writes the others to ``build/flow/views``. Each Liberty view
+is written in a session with only its own corner loaded, since with both
+loaded the fast view would take the slow clock-to-output delays and hide
+hold misses at the chip level. The views are written with the functional
+SDC, whose driving cell on every input adds the drive of a BUFx4 to each
+input arc, about 25 ps, so the chip's own drivers should be timed from the
+pins.
 
 .. list-table::
    :header-rows: 1

@@ -999,6 +999,68 @@ macro is read 57 times per full seed, 456 times per event, which is
 of clock power at full rate and none in an empty slot. These figures rest on
 the abstract fakeram model and are estimates.
 
+Clock tree
+----------
+
+The tree is built by OpenROAD's tree builder after detailed placement, with
+the clock wires estimated on M5 (the platform's default of 51 ohm/um
+overbuilds the tree). The root buffer is BUFx12f, the tree uses BUFx4,
+BUFx6f and BUFx8 in LVT, and sinks are clustered 20 to a buffer within
+40 um. The builder treats the 82 clock gates as the sinks of a tree of
+their own, builds a subtree below each gate, and balances the 368
+free-running flops against them with delay buffers. Clock wires route on
+M4 to M7.
+
+Each SRAM wrapper's gate is then moved up the tree by the flow, to the
+buffer output whose arrival is nearest to its own less 60 ps, so that the
+macros are clocked early. This covers the macros' input hold, which would
+otherwise need several hold buffers on each of their 1,124 input pins, and
+gives their read data more of the cycle. The macro inputs then have less
+time, which their short paths from the crossbar and weight staging
+registers can afford.
+
+After the tree the SDC is read again with ``::clock_tree_built`` set, so
+that the clocks are propagated and the port budgets count from the mean
+arrival at the registers. Setup and hold are repaired at SS and FF
+together, then hold once more in scan shift mode with the shift SDC alone,
+because shift puts the pclk flops on core_clk and times chain links that
+the functional mode leaves out.
+
+The clock arrivals of the first full run (``full-01``) at SS, after the
+tree and the move of the SRAM gates, with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Pins
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+   * - core_clk
+     - registers
+     - 10,557
+     - 316
+     - 370
+     - 440
+   * - core_clk
+     - SRAM macros
+     - 18
+     - 283
+     - 347
+     - 407
+   * - pclk
+     - registers
+     - 87
+     - 125
+     - 177
+     - 186
+
+The macros lead the registers by 23 ps on average rather than the 60 ps
+aimed at, because the gates can only move to an existing buffer output.
+The remaining macro hold is repaired with buffers.
+
 Scan
 ----
 

@@ -42,18 +42,23 @@ proc set_parasitics_model {} {
 
 # SDC warnings are errors here, because a name that matches nothing
 # silently drops its constraint
-proc read_constraints {} {
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(SDC_FUNC)
+  }
   utl::teeStringBegin
-  set failed [catch {read_sdc $::env(SDC_FUNC)} message]
+  set failed [catch {read_sdc $sdc} message]
   set output [utl::teeStringEnd]
   if {$failed} {
-    utl::error FLW 1 "reading $::env(SDC_FUNC) failed: $message"
+    utl::error FLW 1 "reading $sdc failed: $message"
   }
   set warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $output]
   if {[llength $warnings] > 0} {
-    utl::error FLW 2 "$::env(SDC_FUNC) does not read clean:\n[join $warnings \n]"
+    utl::error FLW 2 "$sdc does not read clean:\n[join $warnings \n]"
   }
-  check_constraints
+  if {$sdc eq $::env(SDC_FUNC)} {
+    check_constraints
+  }
 }
 
 proc check_constraints {} {

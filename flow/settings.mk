@@ -70,3 +70,23 @@ CELL_PADDING := 1
 SETUP_MARGIN := 0
 REPAIR_MAX_UTILIZATION := 70
 SLVT_MAX_PCT := 32
+
+# Clock tree
+SDC_SHIFT ?= constraints/tau_engine_shift.sdc
+CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+CTS_CLUSTER_SIZE := 20
+CTS_CLUSTER_DIAMETER := 40
+# ps that the SRAM clock pins lead the register tree
+MACRO_CLOCK_LEAD := 60
+HOLD_MARGIN := 5
+HOLD_MAX_BUFFER_PCT := 30
+
+# Routing
+ROUTING_ADJUSTMENT := 0.3
+DETAIL_ROUTE_ITERATIONS := 64
+
+# Finish
+FILL_CELLS := $(foreach vt,$(VTS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+TYPICAL_LIBS = $(call corner_libs,TT,$(VTS))

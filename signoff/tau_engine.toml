@@ -1,5 +1,7 @@
 include = "signoff/tau_engine.limits.toml"
 design = "design.json"
+# About 75,000 cells flat, beyond the sizes the tools' time-outs are set for
+patience = 3
 
 [vars]
 flow = "build/flow"

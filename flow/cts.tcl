@@ -1,0 +1,58 @@
+# Clock trees, then setup and hold repair with propagated clocks
+source flow/common.tcl
+source flow/clock_tools.tcl
+
+load_checkpoint $flow_dir/8_detail_place.odb
+
+# The platform estimates clock wires at 51 ohm/um, which overbuilds the tree
+# and makes its insertion delay look far longer than routed M5 gives
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Tree
+clock_tree_synthesis \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -balance_levels \
+  -apply_ndr none
+repair_clock_nets
+detailed_placement
+
+# Propagated clocks from here on; the port budgets now count from the tree's
+# mean arrival
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_latencies 9_cts_tree
+report_stage 9_cts_tree
+write_db $flow_dir/9_cts_tree.odb
+
+# Each SRAM wrapper's gate takes its clock a few tree levels up, so that the
+# macro is clocked about MACRO_CLOCK_LEAD early against the registers. That
+# covers the macros' input hold, which would otherwise take several hold
+# buffers on each of their 1,124 input pins, and gives their read data room.
+advance_macro_clocks $::env(MACRO_CLOCK_LEAD)
+detailed_placement
+estimate_parasitics -placement
+report_clock_latencies 9_cts
+
+# Repair at both corners
+repair_design -max_utilization $::env(REPAIR_MAX_UTILIZATION)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(REPAIR_MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(REPAIR_MAX_UTILIZATION) \
+  -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_supplies
+check_scan_chains 9_cts
+
+estimate_parasitics -placement
+write_db $flow_dir/9_cts.odb
+report_stage 9_cts
+report_hold 9_cts

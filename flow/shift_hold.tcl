@@ -1,0 +1,31 @@
+# Hold repair in scan shift mode
+source flow/common.tcl
+source flow/clock_tools.tcl
+
+# The shift SDC alone is loaded here, since a session holds one mode. Shift
+# puts the pclk flops on core_clk and times every chain link, including the
+# links between the two clock domains that no functional check covers.
+set ::clock_tree_built 1
+read_libraries
+read_db $flow_dir/9_cts.odb
+foreach pattern $::env(DONT_USE) {
+  set_dont_use [get_lib_cells -quiet */$pattern]
+}
+read_constraints $::env(SDC_SHIFT)
+set_parasitics_model
+estimate_parasitics -placement
+report_hold 10_shift_hold_before
+
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(REPAIR_MAX_UTILIZATION) \
+  -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_supplies 0
+check_scan_chains 10_shift_hold
+
+estimate_parasitics -placement
+write_db $flow_dir/10_shift_hold.odb
+report_hold 10_shift_hold
+report_checks -path_delay max -group_path_count 3 -digits 1 > $report_dir/10_shift_hold.setup_paths.rpt
