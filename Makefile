@@ -14,8 +14,9 @@ export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS MACROS RC_TCL TRACK
 export SYNTH_LIBS SYNTH_SEQ_LIB SYNTH_ARGS DONT_USE CLOCK_PERIOD ABC_DRIVER ABC_LOAD TIEHI TIELO MIN_BUFFER
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO TAP_CELL TAP_DISTANCE SIGNAL_LAYERS CLOCK_LAYERS
 export SCAN_CHAINS SCAN_BALANCE_PCT PLACE_DENSITY CELL_PADDING SETUP_MARGIN REPAIR_MAX_UTILIZATION SLVT_MAX_PCT
-export SDC_SHIFT CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MACRO_CLOCK_LEAD HOLD_MARGIN \
-  HOLD_MAX_BUFFER_PCT ROUTING_ADJUSTMENT DETAIL_ROUTE_ITERATIONS FILL_CELLS RCX_RULES TYPICAL_LIBS FLOW_HOME
+export SDC_SHIFT CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MACRO_CLOCK_LEAD HOLD_MARGIN ROUTE_SETUP_MARGIN \
+  HOLD_MAX_BUFFER_PCT ROUTING_ADJUSTMENT DETAIL_ROUTE_ITERATIONS FILL_CELLS RCX_RULES TYPICAL_LIBS FLOW_HOME \
+  ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR
 
 # Each stage's digest covers the settings it reads and the tool versions
 SYNTH_SETTINGS := TOP RTL_FILES VTS SYNTH_VTS SYNTH_ARGS DONT_USE CLOCK_PERIOD ABC_DRIVER ABC_LOAD TIEHI TIELO MIN_BUFFER
@@ -23,7 +24,8 @@ PLACE_SETTINGS := $(SYNTH_SETTINGS) SDC_FUNC THREADS CORE_UTILIZATION CORE_ASPEC
   TAP_DISTANCE SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS SCAN_BALANCE_PCT PLACE_DENSITY CELL_PADDING \
   SETUP_MARGIN REPAIR_MAX_UTILIZATION SLVT_MAX_PCT
 ROUTE_SETTINGS := $(PLACE_SETTINGS) SDC_SHIFT CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
-  MACRO_CLOCK_LEAD HOLD_MARGIN HOLD_MAX_BUFFER_PCT ROUTING_ADJUSTMENT DETAIL_ROUTE_ITERATIONS FILL_CELLS
+  MACRO_CLOCK_LEAD HOLD_MARGIN ROUTE_SETUP_MARGIN HOLD_MAX_BUFFER_PCT ROUTING_ADJUSTMENT DETAIL_ROUTE_ITERATIONS FILL_CELLS \
+  ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR
 TOOL_VERSIONS := $(shell yosys -V 2>&1) openroad $(shell openroad -version 2>&1)
 digest = STAGE_SETTINGS='$(foreach v,$(1),$(v)=$($(v));) $(TOOL_VERSIONS)'
 
@@ -32,7 +34,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 PLACE_INPUTS := flow/common.tcl $(SDC_FUNC) $(KIT_FILES)
 
 .PHONY: all synth units floorplan pdn scan_swap global_place scan_stitch repair detail_place place \
-  cts shift_hold global_route detail_route finish gds route final views signoff flow-selftest images clean-flow \
+  cts shift_hold global_route detail_route finish eco gds route final views signoff flow-selftest images clean-flow \
   flow-script flow-command
 
 all: place
@@ -95,19 +97,23 @@ detail_route: global_route
 	  $(FLOW_DIR)/11_global_route.odb -- $(OPENROAD) flow/detail_route.tcl
 
 finish: detail_route
-	@$(call digest,$(ROUTE_SETTINGS)) $(STAGE) 13_finish $(FLOW_DIR)/final.odb flow/finish.tcl $(ROUTE_INPUTS) \
+	@$(call digest,$(ROUTE_SETTINGS)) $(STAGE) 13_finish $(FLOW_DIR)/13_finish.odb flow/finish.tcl $(ROUTE_INPUTS) \
 	  $(FLOW_DIR)/12_detail_route.odb -- $(OPENROAD) flow/finish.tcl
 
-gds: finish
-	@$(call digest,$(ROUTE_SETTINGS)) $(STAGE) 14_gds $(FLOW_DIR)/final.gds flow/gds.sh $(FLOW_DIR)/final.def \
+eco: finish
+	@$(call digest,$(ROUTE_SETTINGS)) $(STAGE) 14_eco $(FLOW_DIR)/final.odb flow/eco.tcl $(ROUTE_INPUTS) \
+	  $(FLOW_DIR)/13_finish.odb -- $(OPENROAD) flow/eco.tcl
+
+gds: eco
+	@$(call digest,$(ROUTE_SETTINGS)) $(STAGE) 15_gds $(FLOW_DIR)/final.gds flow/gds.sh $(FLOW_DIR)/final.def \
 	  -- bash flow/gds.sh
 
 route: detail_route
 final: gds
 
 # Hand-off views: abstract LEF, Liberty for each corner, netlist, SPEF and SDC
-views: finish
-	@$(call digest,$(ROUTE_SETTINGS)) $(STAGE) 15_views $(FLOW_DIR)/views/$(TOP).lef flow/views.tcl $(ROUTE_INPUTS) \
+views: eco
+	@$(call digest,$(ROUTE_SETTINGS)) $(STAGE) 16_views $(FLOW_DIR)/views/$(TOP).lef flow/views.tcl $(ROUTE_INPUTS) \
 	  $(FLOW_DIR)/final.odb -- bash -c 'for corner in slow fast; do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done'
 
 # Everything from a clean checkout to GDS, then the sign-off run and the

@@ -113,3 +113,68 @@ proc sta_pin {iterm} {
   }
   return $pins
 }
+
+# The core_clk input of the test clock mux: the one load of the core_clk port
+# that is neither a register, a clock gate nor a macro
+proc test_mux_clock_input {} {
+  set net [[[ord::get_db_block] findBTerm core_clk] getNet]
+  set found {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(SDFH|DFF|ICG)} [$master getName]]} continue
+    lappend found $iterm
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 54 "expected one test clock mux input on core_clk, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+# Hang the test clock mux on the core_clk tree where the pclk flops, clocked
+# through it in shift mode, arrive with the core_clk registers
+proc attach_test_mux_clock {iterm} {
+  set means [dict create]
+  foreach clock {core_clk pclk} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    dict set means $clock [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  # The pclk flops' mean includes pclk itself, which reaches no register
+  # before the mux, so the mux-to-register delay is that mean
+  set target [expr {[dict get $means core_clk] - [dict get $means pclk]}]
+
+  set best_net [[[ord::get_db_block] findBTerm core_clk] getNet]
+  set best_error [expr {abs($target)}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || ![on_free_core_clock_tree $net]} continue
+    set error [expr {abs([get_property [sta_pin $output] arrival_max_rise] - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best_net $net
+    }
+  }
+  $iterm connect $best_net
+  utl::info FLW 55 [format "test clock mux taps core_clk at %s, %.1f ps from the %.1f ps aimed at" \
+    [$best_net getName] $best_error $target]
+}
+
+# A net reached from the core_clk port through buffers alone
+proc on_free_core_clock_tree {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "core_clk"} { return 1 }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}

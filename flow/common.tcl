@@ -360,9 +360,8 @@ proc floating_scan_inputs {} {
   return $count
 }
 
-# Bus bits are stored with escaped brackets
 proc scan_port {bus index} {
-  set bterm [[ord::get_db_block] findBTerm "$bus\\\[$index\\\]"]
+  set bterm [[ord::get_db_block] findBTerm "$bus\[$index\]"]
   if {$bterm eq "NULL"} {
     utl::error FLW 43 "port $bus\[$index\] not found"
   }

@@ -9,6 +9,13 @@ load_checkpoint $flow_dir/8_detail_place.odb
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# The test clock mux's core_clk input is left off the tree. The builder
+# would balance it against the core_clk registers with a chain of delay
+# buffers, and in shift mode the pclk flops behind it would then be clocked
+# about 450 ps after the rest of their chains.
+set test_mux_input [test_mux_clock_input]
+$test_mux_input disconnect
+
 # Tree
 clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
@@ -16,10 +23,12 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -balance_levels \
   -apply_ndr none
 repair_clock_nets
 detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+attach_test_mux_clock $test_mux_input
 
 # Propagated clocks from here on; the port budgets now count from the tree's
 # mean arrival

@@ -235,7 +235,7 @@ puts $pins "set_io_pin_constraint -pin_names \[get_ports {apb_* pclk presetn}\] 
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set lx [expr {$die_width * $chain / $::env(SCAN_CHAINS) + 1}]
   set ux [expr {$die_width * ($chain + 1) / $::env(SCAN_CHAINS) - 1}]
-  puts $pins "set_io_pin_constraint -pin_names \[get_ports {scan_in\\\[$chain\\\] scan_out\\\[$chain\\\]}\] -region bottom:$lx-$ux"
+  puts $pins "set_io_pin_constraint -pin_names {scan_in\[$chain\] scan_out\[$chain\]} -region bottom:$lx-$ux"
 }
 puts $pins "set_io_pin_constraint -pin_names \[get_ports {core_clk core_rst_n scan_enable test_mode}\] -region bottom:[expr {$die_width * 0.4}]-[expr {$die_width * 0.6}]"
 puts $pins "place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}"

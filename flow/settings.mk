@@ -79,7 +79,10 @@ CTS_CLUSTER_SIZE := 20
 CTS_CLUSTER_DIAMETER := 40
 # ps that the SRAM clock pins lead the register tree
 MACRO_CLOCK_LEAD := 60
-HOLD_MARGIN := 5
+# Margins in ps against the difference between the flow's parasitics and
+# sign-off's extraction, which the first full run measured at up to 9 ps
+HOLD_MARGIN := 10
+ROUTE_SETUP_MARGIN := 10
 HOLD_MAX_BUFFER_PCT := 30
 
 # Routing
@@ -90,3 +93,10 @@ DETAIL_ROUTE_ITERATIONS := 64
 FILL_CELLS := $(foreach vt,$(VTS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 TYPICAL_LIBS = $(call corner_libs,TT,$(VTS))
+
+# Timing ECO on the routed database
+ECO_SETUP_MARGIN := 10
+ECO_HOLD_MARGIN := 10
+# The repair branch stopped in its incremental global route (GRT-0116) on the
+# first full run, so the stage writes the final views without it for now
+ECO_REPAIR := 0

@@ -56,8 +56,9 @@ puts $constraints "set_load $::env(ABC_LOAD)"
 close $constraints
 abc {*}$lib_args {*}$dont_use -D $::env(CLOCK_PERIOD) -constr $out/abc.constr
 
-# Netlist clean-up
-splitnets -ports
+# Netlist clean-up. Ports stay buses, as in the RTL, which the gate-level
+# benches bind to.
+splitnets
 opt_clean -purge
 hilomap -hicell {*}$::env(TIEHI) -locell {*}$::env(TIELO)
 insbuf -buf {*}$::env(MIN_BUFFER)

@@ -2,9 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow on the full-size design. Timing is setup at
-SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, ideal clocks, after
-the named stage. Hold, overflow and DRC need the clock tree and routing,
-which no run has reached yet. The cell counts and areas of the first
+SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty after the named stage,
+with ideal clocks up to detailed placement and sign-off's own extraction
+for routed runs. Hold is the worst sign-off hold slack over both modes and
+all corners. The cell counts and areas of the first
 synthesis, by unit, are in ``synthesis.rst``. Area is standard-cell area without taps, fill
 and macros (3,898.5 um² of macros come on top).
 
@@ -56,3 +57,12 @@ and macros (3,898.5 um² of macros come on top).
      - not run
      - 9,980
      - ``trial-04.rst``
+   * - full-01
+     - GDS and whole sign-off
+     - -0.5
+     - -0.5
+     - -490 (shift), -8.8 (func)
+     - 0
+     - 0 (router), drc clean
+     - 10,470
+     - ``full-01.rst``

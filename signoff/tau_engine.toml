@@ -11,6 +11,17 @@ synth = "$flow/1_synth.v"
 odb = "$flow/final.odb"
 gds = "$flow/final.gds"
 
+# Inputs that the specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the two low address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["cand_tdata[46]", "cand_tdata[47]"]
+reason = "bits 47:46 of every candidate beat are ignored, and bits 63:48 carry the tag on the first beat only"
+
 # Macros, with models that write every bit instead of ORing
 [[macro]]
 name = "fakeram_32x46"
