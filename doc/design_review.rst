@@ -99,8 +99,9 @@ by their plusargs in ``design.json``.
        ce_in, so 18 free-running macros draw about 51 mW in an empty slot.
      - serious
      - Each SRAM wrapper has its own clock gate enabled by the access.
-     - the idle-ratio script and the power report, with the macro clock
-       power listed apart; neither exists yet, so this row is open
+     - the idle-ratio script and power report (``scripts/power_report.sh``),
+       with the macros listed apart as estimates: 13.0% idle against full
+       load in run ``full-01``
    * - R11
      - The array region must hold 3,000 to 3,700 um² of cells under the
        256-bit weight fan-out while the ingest and output columns sit

@@ -8,31 +8,73 @@ packet of tau candidates per event. It is built flat on ASAP7 at 1.0625 GHz
 (core_clk 941 ps) with 16 candidate bank macros and 2 weight macros, from
 hand-written SystemVerilog through our own Yosys and OpenROAD scripts.
 
-![Trial placement](runs/trial_placement.png)
+![Routed layout](runs/full-01_layout.png)
 
-Detailed placement of run `trial-03` on the 3:2 die of 201.7 by 134.5 um
-(cells coloured by unit; most cells carry synthesis names and show in the
-default colour).
+The routed block of run `full-01`, 201.7 by 134.5 um (cells coloured by
+unit, fill and cells with synthesis names in grey, macros in dark grey).
 
-**Status: not signed off.** The design has been taken through detailed
-placement only. Routing, GDS and the full sign-off run are the next work;
-every open check is listed in `signoff/pending`.
+**Status: not signed off.** Run `full-01` has been taken to GDS and through
+one whole sign-off run, which gives SIGNOFF FAIL on slack, gate-level
+simulation, power, IR drop and netlist structure; every other check passes.
+The causes are found and fixed in the scripts (see `runs/full-01.rst`), and
+the open items with their figures are listed in `signoff/pending`.
+
+**RTL freeze.** The RTL is frozen at the commit that declares it in this
+README. The last change (per-lane load controls on the lane group's gated
+clock) came from the trial-04 placement and the first clock tree. From here
+an RTL change needs a reason from a report, a review or a failing test. At
+freeze the scan-swapped netlist has 9,972 um² of standard cells and the
+macros 3,898.5 um², which at 54% starting utilization gives a 3:2 die of
+201.69 by 134.46 um with a core of 197.37 by 130.14 um.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate | one event per 1,062 cycles | 768 cycles per event back to back (bench), 776 steady state by the model of the schedule | bench `test=workload`, commit of this README |
+| Sustained rate | one event per 1,062 cycles | 768 cycles per event back to back (bench), 776 steady state by the model of the schedule | bench `test=workload` |
 | Fetch bound | 4 cycles or fewer from any bank | 4 cycles on every bank | `tb/tau_fetch_bound_tb.sv` |
-| Placed setup at SS with scan, gates, 5% OCV, 30 ps | WNS no worse than -47 ps (trial goal) | -5.2 ps on functional paths, -169.9 ps on scan links from core_clk to pclk flops (missed, see the record) | `trial-03` |
-| SLVT share | at most 32% of cells | 3.2% | `trial-03` |
-| Scan chains balanced | within 10% | 1,316 to 1,317 flops, 0.1% | `trial-03` |
-| Outline and starting utilization | 3:2, 54% | 201.7 x 134.5 um die, 54.0% at the floorplan, 54.9% after repair | `trial-03` |
-| Setup at SS, hold at SS and FF (routed) | no negative slack | not run yet | |
-| Idle power | at most 15% of full load | not measured yet | |
-| Static IR drop | at most 3% per rail | not measured yet | |
-| Mutants | 85% of 30, 70% of 20 in control | 93% and 95% | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | `signoff --only coverage` |
+| Placed setup at SS with scan, gates, 5% OCV, 30 ps | WNS no worse than -47 ps (trial goal) | met, worst slack +14.1 ps | `trial-04` |
+| Routed setup, func, SS | no negative slack | -0.5 ps on 1 endpoint (missed) | `full-01`, sign-off |
+| Routed hold, func, SS TT FF | no negative slack | -8.8 ps at FF on 7 endpoints (missed) | `full-01`, sign-off |
+| Routed hold, shift, SS TT FF | no negative slack | -490 ps at SS on 78 endpoints (missed, fixed in the scripts) | `full-01`, sign-off |
+| Clock slew at TT | at most 60 ps | 50.9 ps | `full-01`, sign-off |
+| Routing, DRC, LVS, antennas | clean | clean (DRC on 59 of 294 windows, LVS by metal trace; the kit has no LVS deck) | `full-01`, sign-off |
+| Equivalence | final netlist equal to synthesis and RTL | passed (277 of 33,289 RTL points by 20,000 random cycles) | `full-01`, sign-off |
+| SLVT share | at most 32% of cells | 2.7% | `full-01`, own script |
+| Scan chains | 8 chains within 10%, each shifts | 1,330 and 1,331 flops, 0.1%, all 8 shift in the gate-level run | `full-01`, own script |
+| Outline and starting utilization | 3:2, 54% | 201.69 x 134.46 um die, 54.0% | `full-01`, own script |
+| Idle power | at most 15% of full load (standard cells, TT) | 13.0% (2.01 mW against 15.44 mW) | `full-01`, own script |
+| Static IR drop | at most 3% per rail | not measured (sign-off's run needs bus ports) | |
+| Mutants | 85% of 30, 70% of 20 in control | passed, 4 survivors (see below) | sign-off, `full-01` |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | sign-off, `full-01` |
+
+The design is flat, so it has one level and sign-off's timing is its flat
+timing; no flat-timing script of our own is needed. The SDC sets no
+`set_max_transition -clock_path`, so no clock-slew script of our own is
+needed either; sign-off's clock check reads the clock-pin slew.
+
+## Open items and known weaknesses
+
+- Every sign-off miss of `full-01` is listed in `signoff/pending` with its
+  figure. The fixes are in the scripts, but no run has yet shown them.
+- The ECO stage's repair branch is switched off (`ECO_REPAIR`), because its
+  incremental global route stopped with GRT-0116 on `full-01`.
+- Mutant survivors: `~test_mode` stuck at 1 in the APB-side reset
+  synchronizer (not observable at the ports), a reset value of the
+  gather's port-1 request (a spurious idle read), the bank clock-gate
+  enables stuck at 1 (power only), and `preload_low` stuck at 1 in lane 3.
+  The last is equivalent: lane 3 only supplies products in L3 and L4, and in
+  L2 it selects the same bias entry as in L1 (3 mod 16 = 3 mod 12).
+- The `else` arm of `if (pair_granted)` in the gather's scan state cannot
+  be reached and stays uncovered.
+- At a 10 ns core_clk every APB transfer times out; shift mode has no APB
+  traffic.
+- The crossbar's fetch-bound assertion can fire at time 0 from a random
+  start state, before reset acts.
+- Regions are not fenced (review finding R11 stays open), and the SRAM clock
+  pins lead the registers by 23 ps on average, not the 60 ps planned.
+- Macro power and the paths through the macros rest on the abstract,
+  typical-only fakeram views and are estimates.
 
 ## Layout of the repository
 
@@ -42,16 +84,18 @@ every open check is listed in `signoff/pending`.
 | `tb/` | the top-level testbench, the fetch-bound unit bench, the four-state reset run and simulation models of the macros and the clock gate |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/`, `Makefile` | synthesis, floorplan, power grid, scan swap, placement, scan stitch, repair and detailed placement, one script per stage |
+| `flow/`, `Makefile` | synthesis, floorplan, power grid, scan swap, placement, scan stitch, repair, clock tree, shift-mode hold, routing, fill, ECO, GDS and hand-off views, one script per stage |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), integration notes and the design review |
-| `runs/` | the runs table and a record of each run that decided something |
+| `scripts/` | the project's own checks (scan shift, four-state reset run, fetch bound, SLVT share, outline, floorplan, idle ratio and power) and their fault demonstrations |
+| `runs/` | the runs table, a record of each run that decided something, and `signoff.csv` |
 
 ## Tools
 
 The project needs the machine's `signoff` command (sign-off of every check
 that it makes), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus
-Verilog 13, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in
+Verilog 13, Python 3, KLayout (for the GDS, through the platform's
+`def2stream.py`) and the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME`. Only `signoff run` output of SIGNOFF PASS counts as signed
 off.
 
@@ -59,7 +103,12 @@ off.
 
     make ci            # the test command: model, bench, mutants, coverage, own checks, flow to detailed placement, early sign-off
     make place         # the flow through detailed placement, in build/flow
+    make gds           # through routing, fill and the ECO stage to build/flow/final.gds
+    make views         # hand-off LEF, Liberty (slow and fast), netlist, SPEF and SDC in build/flow/views
+    make signoff       # everything from a clean checkout, then signoff run and scripts/own_checks.sh
     signoff run signoff/tau_engine.toml --only design,bench
 
 Each flow stage keeps a digest of its inputs' content and reruns only when
-that changes, so `build/` can be a link to a cache folder.
+that changes, so `build/` can be a link to a cache folder. A clean `make
+signoff` takes about two and a half hours at 8 threads, of which detailed
+routing is 40 minutes and the sign-off run about 25.
