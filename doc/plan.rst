@@ -1382,6 +1382,30 @@ Our own checks each have a fault script that must see them fail.
        scan, chains and their balance on a placed database
      - ``scripts/tests/check_floorplan_faults.sh`` plants one fault per
        check in a copy of the database
+   * - ``scripts/scan_shift_check.sh``
+     - a gate-level Verilator run in shift mode with cell models made from
+       the kit's Liberty at run time: a random pattern through all 8 chains
+       comes back after exactly the chain's length with its polarity, every
+       link of the chain table is in the netlist, the chains are within 10%
+       and none ends on a synchronizer's first stage
+     - ``scripts/tests/scan_shift_faults.sh`` plants tied, swapped and
+       bypassed links and wrong chain tables (8 faults)
+   * - ``scripts/power_report.sh``
+     - power at TT in the workload's full-load and idle windows, from a
+       gate-level run of the bench on the database's netlist, with the
+       macros listed apart as estimates; the idle standard-cell power must
+       be at most 15% of full load
+     - ``scripts/tests/own_checks_faults.sh`` (missing windows, wrong
+       activity, too few annotated pins)
+   * - ``scripts/slvt_share.tcl``
+     - SLVT at most 32% of the standard cells
+     - ``scripts/tests/own_checks_faults.sh`` (a database with 40% of the
+       LVT cells swapped to SLVT)
+   * - ``scripts/check_outline.tcl``
+     - a 3:2 die with the wide side horizontal, and the starting
+       utilization of the scan-swapped netlist at 54% within 1 point
+     - ``scripts/tests/own_checks_faults.sh`` (wrong aspect, upright die,
+       extra cells)
 
-The scan shift simulation through every chain, the idle-power ratio and the
-SLVT share are not yet covered by a script of our own.
+``make signoff`` runs all of them on the final database through
+``scripts/own_checks.sh``, beside the sign-off run.
