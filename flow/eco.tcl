@@ -6,6 +6,12 @@ source flow/clock_tools.tcl
 set ::clock_tree_built 1
 load_checkpoint $flow_dir/13_finish.odb
 
+# The database and DEF go out ahead of any extraction, which drops the
+# router's patches from what write_def sees. A repair below writes them again.
+write_db $flow_dir/final.odb
+write_def $flow_dir/final.def
+write_verilog $flow_dir/final.v
+
 # The kit has one set of extraction rules, used for both corners. The SPEF
 # is read back so that both corners are annotated.
 define_process_corner -ext_model_index 0 X
@@ -74,10 +80,11 @@ check_supplies
 check_macros
 check_scan_chains final
 
-# The database and DEF go out ahead of extraction, which drops the router's patches
-write_db $flow_dir/final.odb
-write_def $flow_dir/final.def
-write_verilog $flow_dir/final.v
+if {$repair} {
+  write_db $flow_dir/final.odb
+  write_def $flow_dir/final.def
+  write_verilog $flow_dir/final.v
+}
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $flow_dir/final.spef

@@ -15,7 +15,10 @@ report_hold 11_global_route_before_repair
 
 # Repair with the routes kept, and only the changed nets routed again
 global_route -start_incremental
-repair_design -max_utilization $::env(REPAIR_MAX_UTILIZATION)
+# Routed wires load nets more than the global routes do, so slew and
+# capacitance are repaired with a margin
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN) \
+  -max_utilization $::env(REPAIR_MAX_UTILIZATION)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -max_utilization $::env(REPAIR_MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(REPAIR_MAX_UTILIZATION) \
   -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)

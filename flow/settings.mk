@@ -83,6 +83,9 @@ MACRO_CLOCK_LEAD := 60
 # sign-off's extraction, which the first full run measured at up to 9 ps
 HOLD_MARGIN := 10
 ROUTE_SETUP_MARGIN := 10
+# Percent below the slew and capacitance limits that the repair after global
+# routing aims at; full-02 ended up to 17% over the 320 ps slew limit
+ROUTE_SLEW_MARGIN := 20
 HOLD_MAX_BUFFER_PCT := 30
 
 # Routing

@@ -154,18 +154,23 @@ with open(f'{folder}/cells.v', 'w') as file:
     file.write('\n\n'.join(models[name] for name in sorted(models)) + '\n')
 
 # Bus ports of the bench
+# The netlist has either bus ports or one escaped port a bit
 ports = {}
-for direction, name, index in re.findall(r'^\s*(input|output)\s+\\?(\w+)(?:\[(\d+)\])?\s*;', text, re.M):
-    high = ports.setdefault(name, [direction, -1])
-    if index:
-        high[1] = max(high[1], int(index))
+declared = r'^\s*(input|output)\s+(?:\[(\d+):0\]\s+)?\\?(\w+)(?:\[(\d+)\])?\s*;'
+for direction, width, name, index in re.findall(declared, text, re.M):
+    entry = ports.setdefault(name, [direction, -1, bool(width)])
+    if width:
+        entry[1] = int(width)
+    elif index:
+        entry[1] = max(entry[1], int(index))
 declarations = []
 connections = []
-for name, (direction, high) in ports.items():
+for name, (direction, high, bus) in ports.items():
     declarations.append(f'  {direction} wire ' + (f'[{high}:0] ' if high >= 0 else '') + name)
-    if high < 0:
+    if high < 0 or bus:
         connections.append(f'    .{name}({name})')
-    connections += [f'    .\\{name}[{bit}] ({name}[{bit}])' for bit in range(high + 1)]
+    else:
+        connections += [f'    .\\{name}[{bit}] ({name}[{bit}])' for bit in range(high + 1)]
 with open(f'{folder}/top.sv', 'w') as file:
     file.write('module tau_engine (\n' + ',\n'.join(declarations) + '\n);\n\n')
     file.write('  tau_engine_gates gates (\n' + ',\n'.join(connections) + '\n  );\n\n')
