@@ -66,3 +66,12 @@ and macros (3,898.5 um² of macros come on top).
      - 0 (router), drc clean
      - 10,470
      - ``full-01.rst``
+   * - full-02
+     - GDS and whole sign-off
+     - -15.4
+     - -47.8
+     - -72.4 (shift), +1.4 (func)
+     - 0
+     - 0 (router); patches lost in the final database
+     - 10,614
+     - ``full-02.rst``

@@ -13,11 +13,13 @@ hand-written SystemVerilog through our own Yosys and OpenROAD scripts.
 The routed block of run `full-01`, 201.7 by 134.5 um (cells coloured by
 unit, fill and cells with synthesis names in grey, macros in dark grey).
 
-**Status: not signed off.** Run `full-01` has been taken to GDS and through
-one whole sign-off run, which gives SIGNOFF FAIL on slack, gate-level
-simulation, power, IR drop and netlist structure; every other check passes.
-The causes are found and fixed in the scripts (see `runs/full-01.rst`), and
-the open items with their figures are listed in `signoff/pending`.
+**Status: not signed off.** Two runs have been taken to GDS and through a
+whole sign-off run. The latest, `full-02`, gives SIGNOFF FAIL with 19
+checks passed: setup misses by 15.4 ps on 6 endpoints, shift-mode hold by
+72 ps on 62, 54 to 105 pins exceed the slew limit, and the final database
+lost the router's patches, which fails routing, DRC and LVS. The causes and
+the fixes made since are in `runs/full-02.rst`, and the open items with
+their figures are listed in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at the commit that declares it in this
 README. The last change (per-lane load controls on the lane group's gated
@@ -34,19 +36,23 @@ macros 3,898.5 um², which at 54% starting utilization gives a 3:2 die of
 | Sustained rate | one event per 1,062 cycles | 768 cycles per event back to back (bench), 776 steady state by the model of the schedule | bench `test=workload` |
 | Fetch bound | 4 cycles or fewer from any bank | 4 cycles on every bank | `tb/tau_fetch_bound_tb.sv` |
 | Placed setup at SS with scan, gates, 5% OCV, 30 ps | WNS no worse than -47 ps (trial goal) | met, worst slack +14.1 ps | `trial-04` |
-| Routed setup, func, SS | no negative slack | -0.5 ps on 1 endpoint (missed) | `full-01`, sign-off |
-| Routed hold, func, SS TT FF | no negative slack | -8.8 ps at FF on 7 endpoints (missed) | `full-01`, sign-off |
-| Routed hold, shift, SS TT FF | no negative slack | -490 ps at SS on 78 endpoints (missed, fixed in the scripts) | `full-01`, sign-off |
-| Clock slew at TT | at most 60 ps | 50.9 ps | `full-01`, sign-off |
-| Routing, DRC, LVS, antennas | clean | clean (DRC on 59 of 294 windows, LVS by metal trace; the kit has no LVS deck) | `full-01`, sign-off |
-| Equivalence | final netlist equal to synthesis and RTL | passed (277 of 33,289 RTL points by 20,000 random cycles) | `full-01`, sign-off |
-| SLVT share | at most 32% of cells | 2.7% | `full-01`, own script |
-| Scan chains | 8 chains within 10%, each shifts | 1,330 and 1,331 flops, 0.1%, all 8 shift in the gate-level run | `full-01`, own script |
-| Outline and starting utilization | 3:2, 54% | 201.69 x 134.46 um die, 54.0% | `full-01`, own script |
-| Idle power | at most 15% of full load (standard cells, TT) | 13.0% (2.01 mW against 15.44 mW) | `full-01`, own script |
-| Static IR drop | at most 3% per rail | not measured (sign-off's run needs bus ports) | |
-| Mutants | 85% of 30, 70% of 20 in control | passed, 4 survivors (see below) | sign-off, `full-01` |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | sign-off, `full-01` |
+| Routed setup, func, SS | no negative slack | -15.4 ps on 6 endpoints (missed) | `full-02`, sign-off |
+| Routed hold, func, SS TT FF | no negative slack | met, worst +1.4 ps at FF | `full-02`, sign-off |
+| Routed hold, shift, SS TT FF | no negative slack | -72.4 ps at SS on 62 endpoints (missed) | `full-02`, sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew over 320 ps on 54 to 105 pins, worst 373 ps (missed) | `full-02`, sign-off |
+| Clock slew at TT | at most 60 ps | 41.9 ps | `full-02`, sign-off |
+| Port skew | within 5% of the period or 30 ps | 30 ps | `full-02`, sign-off |
+| Routing, DRC, LVS | clean | clean in `full-01`; in `full-02` the final database lost the router's patches (missed, fixed in the scripts) | `full-01`, `full-02` |
+| Equivalence | final netlist equal to synthesis and RTL | passed (276 of 33,289 RTL points by 20,000 random cycles) | `full-02`, sign-off |
+| Gate-level bench | the bench passes on the netlists | passed | `full-02`, sign-off |
+| Static IR drop | at most 3% per rail | 1.69% (11.8 mV) | `full-02`, sign-off |
+| Power at TT | reported | 50.2 mW, of which 34.8 mW are the macros' full-rate estimates | `full-02`, sign-off |
+| SLVT share | at most 32% of cells | 2.7% | `full-02`, own script |
+| Scan chains | 8 chains within 10%, each shifts | 1,330 and 1,331 flops, 0.1%, all 8 shift in the gate-level run | `full-02`, own script |
+| Outline and starting utilization | 3:2, 54% | 201.69 x 134.46 um die, 54.0% | `full-02`, own script |
+| Idle power | at most 15% of full load (standard cells, TT) | 12.0% (1.84 mW against 15.40 mW) | `full-02`, own script |
+| Mutants | 85% of 30, 70% of 20 in control | passed, 4 survivors (see below) | sign-off, `full-02` |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | sign-off, `full-02` |
 
 The design is flat, so it has one level and sign-off's timing is its flat
 timing; no flat-timing script of our own is needed. The SDC sets no
@@ -55,8 +61,10 @@ needed either; sign-off's clock check reads the clock-pin slew.
 
 ## Open items and known weaknesses
 
-- Every sign-off miss of `full-01` is listed in `signoff/pending` with its
-  figure. The fixes are in the scripts, but no run has yet shown them.
+- Every sign-off miss of `full-02` is listed in `signoff/pending` with its
+  figure. The ECO stage's write order and the slew margin after global
+  routing are fixed in the scripts but have not run yet, and the shift-hold
+  misses into the pclk flops are not yet diagnosed.
 - The ECO stage's repair branch is switched off (`ECO_REPAIR`), because its
   incremental global route stopped with GRT-0116 on `full-01`.
 - Mutant survivors: `~test_mode` stuck at 1 in the APB-side reset
