@@ -88,7 +88,9 @@ the router's patches, so the final DEF held 6 RECT patches where the filled
 database holds 131,464, and the GDS lacked them. ``flow/eco.tcl`` now writes
 the final database, DEF and netlist before any extraction. The same layout
 written from the filled database (``13_finish.odb``) with a DEF and GDS of
-its own passes lvs in ``signoff run --only routing,lvs,drc``.
+its own passes routing, lvs and drc in ``signoff run --only
+routing,lvs,drc`` (PASS on all three). A rerun of the corrected ECO stage on
+the same filled database wrote a final DEF with all 131,464 patches.
 
 **Setup.** The six endpoints are bits of one lane result, launched by
 ``u_mac_array.post_shift`` and ending at the top-level ``lane_result``

@@ -42,7 +42,7 @@ macros 3,898.5 um², which at 54% starting utilization gives a 3:2 die of
 | Slew, capacitance, fanout | Liberty and SDC limits | slew over 320 ps on 54 to 105 pins, worst 373 ps (missed) | `full-02`, sign-off |
 | Clock slew at TT | at most 60 ps | 41.9 ps | `full-02`, sign-off |
 | Port skew | within 5% of the period or 30 ps | 30 ps | `full-02`, sign-off |
-| Routing, DRC, LVS | clean | clean in `full-01`; in `full-02` the final database lost the router's patches (missed, fixed in the scripts) | `full-01`, `full-02` |
+| Routing, DRC, LVS | clean | clean in `full-01`; in `full-02` the final database lost the router's patches (missed); the same layout written from the filled database passes all three | `full-01`, `full-02` |
 | Equivalence | final netlist equal to synthesis and RTL | passed (276 of 33,289 RTL points by 20,000 random cycles) | `full-02`, sign-off |
 | Gate-level bench | the bench passes on the netlists | passed | `full-02`, sign-off |
 | Static IR drop | at most 3% per rail | 1.69% (11.8 mV) | `full-02`, sign-off |
