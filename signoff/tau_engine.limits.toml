@@ -61,3 +61,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_event"
 max = 1062
+
+# outline fixed at RTL freeze: 3:2 die at 54% starting utilization, 201.69 x 134.46 um
+[[goal]]
+figure = "die_area_um2"
+max = 27120
