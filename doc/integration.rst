@@ -4,113 +4,418 @@ Inkberry-TAU integration notes
 The tau engine ``tau_engine`` is one hard block of the correlator. It takes
 one event of up to 256 candidates from the regional merge on an AXI4-Stream,
 and sends one packet of up to 8 taus per event to the sorter on a second
-stream. Software loads its weights and thresholds over APB3 on its own clock.
-The block is flat on ASAP7 with 16 candidate bank macros and 2 weight
+stream. Software loads its weights and thresholds over APB3 on its own
+clock. The block is flat on ASAP7 with 16 candidate bank macros and 2 weight
 macros. Its ports, registers and resets are specified in the Inkberry-TAU
 interface, and its function and timing in the Inkberry-TAU engine plan.
 
-These notes cover what the chip around the block must provide.
+These notes are for the chip team that places the block. The layout figures
+come from run ``full-02``, the latest run through GDS and sign-off, which is
+not signed off (see Known limits). Each table names the run that made its
+figures, so that they can be replaced from the final run.
 
-Streams and their reset
------------------------
+Abstract and pins
+-----------------
 
-core_rst_n is the ARESETn of both streams, so the merge and the sorter must
-be reset by the same signal as the engine. cand_tready and tau_tvalid fall
-through a gate as soon as core_rst_n falls, and no beat is accepted or
-offered until the reset has been released. A candidate packet cut by the
-reset is dropped by the merge, and a tau packet cut by it is discarded by
-the sorter. The first beat accepted after the reset starts a new event.
+The block is a 3:2 rectangle with the wide side horizontal, matching the
+engine-row pitch. Signals use M1 to M7 inside it, and M8 and M9 carry its
+power mesh over the whole area, so chip signals cannot cross the block and
+route around it.
 
-The path from core_rst_n to cand_tready and tau_tvalid is bounded by one
-core_clk period, with the 470 ps and 380 ps stream budgets inside it. The
-reset therefore must reach the block, the merge and the sorter within the
-same cycle.
+.. list-table::
+   :header-rows: 1
 
-The engine accepts a first beat only while CTRL.ENABLE is set and a
-candidate buffer and an event descriptor are free. Once a packet has
-started, cand_tready stays high up to its last beat. At the nominal rate of
-one event per 1,062 cycles the engine never stalls the merge. A full event
-alone has its last tau beat accepted 1,217 cycles after its first
-candidate beat. tau_tready may stay low for any time, and the engine stops
-taking events when both descriptors are held, so the merge must be able to
-hold its events in that case.
+   * - Item
+     - Value
+     - Run
+   * - die (abstract size)
+     - 201.69 x 134.46 um, 27,119 um²
+     - ``full-02``
+   * - core
+     - 197.37 x 130.14 um, 2.16 um inside the die edge
+     - ``full-02``
+   * - signal pins
+     - 237, on M4, M5 and M6
+     - ``full-02``
+   * - power pins
+     - VDD and VSS straps on M9 over the full height, with M8 ends on the
+       west and east edges
+     - ``full-02``
 
-Event tag
----------
+Candidates enter on the west edge, taus leave on the east edge, and APB,
+clocks, resets and scan sit on the south edge. The north edge has no signal
+pins.
+Positions below are measured from the die's south-west corner in the final
+DEF of ``full-02``.
 
-The first beat of every candidate packet carries a 16-bit event tag in bits
-63:48. The engine keeps it with the event and returns it in bits 63:48 of
-every tau beat of that event. We suggest the low 16 bits of the bunch
-crossing number. Every accepted event gives exactly one packet, and an event
-without taus gives one beat with the valid bit clear. Empty bunch crossings
-send no packet and get none, so the sorter must align packets by their tag
-and not by counting. Packets leave in event order.
+.. list-table::
+   :header-rows: 1
 
-Bits 47:46 of the first beat and bits 63:46 of the other beats are ignored.
+   * - Ports
+     - Edge
+     - Layers
+     - Span (um)
+   * - cand_tdata[63:0], cand_tvalid, cand_tlast, cand_tready
+     - west
+     - M4 (47 pins) and M6 (20)
+     - y = 80.9 to 112.7
+   * - tau_tdata[63:0], tau_tvalid, tau_tlast, tau_tready
+     - east
+     - M4 (46) and M6 (21)
+     - y = 64.5 to 83.5
+   * - apb_*, pclk, presetn
+     - south
+     - M5
+     - x = 78.3 to 86.1, and apb_paddr[1:0] at 11.7
+   * - core_clk, scan_enable
+     - south
+     - M5
+     - x = 80.7 and 80.8
+   * - core_rst_n, test_mode
+     - south
+     - M5
+     - x = 120.9 and 121.0
+   * - scan_in[k], scan_out[k]
+     - south
+     - M5
+     - scan_in[k] at the west end and scan_out[k] at the east end of the
+       k-th eighth of the edge (scan_in[0] at 1.1, scan_out[7] at 198.0)
 
-Software
---------
+The floorplan fixes each group's edge and span, and the pin placer then
+orders the bits from the placement of the cells behind them. The order is
+therefore not by bit index (the tag bits cand_tdata[63:48] sit lowest on the
+west edge and the pt bits highest), and it can change from run to run. The
+chip must take the order from the LEF of the final run. The two low APB
+address bits drive nothing and were left at the west end of the APB span.
+The south edge may also use M7, but every south pin of ``full-02`` is on M5.
 
-After both resets CTRL.ENABLE is 0 and the engine accepts no event. Software
-loads the weights, writes the thresholds and then sets ENABLE. The register
-map and the row staging are specified in the Inkberry-TAU interface,
-sections Registers and Weight loading, and the row layout in the
-Inkberry-TAU engine plan, section Weight rows.
+Port budgets
+------------
 
-Each model m (the seed's eta bin, 0 to 7) needs rows 32m to 32m + 28. A row
-is loaded by a write to WEIGHT_ROW and writes to WEIGHT_DATA0 to
-WEIGHT_DATA7, with WEIGHT_DATA7 last, which commits the row. Each transfer
-takes 6 pclk cycles (the two APB phases and 4 wait states), so the 2,088
-writes of all 8 models take about 125 us at 100 MHz.
+Every budget counts from the mean clock arrival at the block's registers,
+not from the clock pin. Each port is driven by a BUFx4 and loaded with 4 fF
+in the constraints. The minimum delay of every port is 0 ps, so the
+block's hold checks assume that no input changes before the clock reaches
+the block's registers. The chip checks hold at its own capturing flops with
+the block's output timing from the Liberty views.
 
-To reload weights while the engine is running, software clears ENABLE,
-waits until STATUS.BUSY reads 0, loads the rows and sets ENABLE again. The
-event being received when ENABLE is cleared completes normally. A commit that
-ends with PSLVERR wrote nothing, and the row is loaded again from its
-WEIGHT_ROW write. SEED_PT_MIN and SCORE_MIN may be written at any time and
-apply from the next event's first beat.
+.. list-table::
+   :header-rows: 1
 
-The weight memory keeps its contents through both resets. It loses them in
-a scan test and at power-down, and must then be loaded again.
+   * - Ports
+     - Clock
+     - Outside the block (ps)
+     - Inside the block (ps)
+     - What it assumes
+   * - cand_tdata, cand_tvalid, cand_tlast
+     - core_clk
+     - 470 input delay
+     - 441
+     - the merge sits across the die and launches from a flop, with its
+       clock-to-output and wire in 470 ps
+   * - cand_tready
+     - core_clk
+     - 470 output delay
+     - 441
+     - the merge captures it in a flop within 470 ps of the pin, setup
+       included
+   * - tau_tdata, tau_tvalid, tau_tlast
+     - core_clk
+     - 380 output delay
+     - 531
+     - the sorter is adjacent and captures in a flop within 380 ps
+   * - tau_tready
+     - core_clk
+     - 380 input delay
+     - 531
+     - the sorter launches tau_tready from a flop
+   * - apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata
+     - pclk
+     - 4,500 input delay
+     - 5,470
+     - the APB master drives its outputs within 4.5 ns of its pclk edge
+   * - apb_prdata, apb_pready, apb_pslverr
+     - pclk
+     - 5,000 output delay
+     - 4,970
+     - the APB master samples them on the next pclk edge and needs 5 ns
+   * - core_rst_n to cand_tready and tau_tvalid
+     - none
+     - 941 in all
+     - 471 and 561
+     - the merge and the sorter see the ready and valid fall in the cycle
+       in which they see the reset
+   * - presetn to apb_pready
+     - none
+     - 10,000 in all
+     - 5,000
+     - the master sees apb_pready fall in the pclk cycle of the reset
+   * - scan_in, scan_out (func)
+     - core_clk
+     - 100
+     - 811
+     - the scan ports carry no data in functional mode
+   * - every data and scan port (shift)
+     - core_clk at 10 ns
+     - 4,000
+     - 5,970
+     - the tester and the chip's scan routing take 4 ns on each side
 
-Clocks and reset sequence
--------------------------
+The inside figures are the period less the outside budget and the 30 ps
+setup uncertainty. Port skew, the spread of clock arrival at the port
+registers, is 30 ps in ``full-02``.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Period
-     - Notes
+     - Clocks
+     - Mean insertion at SS (ps)
    * - core_clk
      - 941 ps (1.0625 GHz), 10 ns in scan shift
-     - clocks the core and both streams
+     - the core and both streams
+     - 378 to the registers, 344 to the macros (``full-02``)
    * - pclk
-     - 10 ns
-     - clocks the APB interface, asynchronous to core_clk, not used in scan
-       shift
+     - 10 ns (100 MHz)
+     - the APB interface, through ``tau_clock_mux``
+     - 191 (``full-02``)
+
+The two clocks are asynchronous and need no phase relation. Only the APB
+handshake and the resets cross between them, through two-flop
+synchronizers. Register arrivals of core_clk spread from 316 to 453 ps at
+SS in ``full-02``, and sign-off reports a clock skew of 126 ps. The chip's
+tree should treat the core_clk and pclk pins as sinks with the insertion
+delays above. In scan shift ``tau_clock_mux`` puts the
+APB interface on core_clk, and pclk is not used.
+
+The APB wait limit assumes core_clk at its functional rate, because the
+core must answer within the 8 wait states of the interface. With core_clk
+at 10 ns every transfer times out with PSLVERR. Other core_clk periods
+between 941 ps and 10 ns have not been simulated.
+
+Resets
+------
 
 Both resets are active low, asynchronous at the port and synchronized
-inside. Each must be held for at least 80 ns with both clocks running,
-because each acts only on edges of its own clock. They may be released in
-either order. The first APB transfer after either reset completes normally,
-because the APB side inserts wait states while the core recovers. A
-transfer made while the core is in reset ends with PSLVERR after 8 wait
-states.
+inside by two flops in their own domain. Each must be held for at least
+80 ns with both clocks running, because each acts only on edges of its own
+clock and the APB side needs 4 pclk edges. They may be released in either
+order.
 
-A power-up therefore runs as follows:
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - core_rst_n
+     - 80 ns
+     - ends every event in flight, clears the registers, counters and row
+       staging, and forces cand_tready and tau_tvalid low at once through a
+       gate. The weights are kept. An APB transfer that meets it ends with
+       PSLVERR or completes.
+   * - presetn
+     - 80 ns
+     - resets only the APB interface and forces apb_pready low at once.
+       Events keep flowing, and the core keeps its registers. A transfer in
+       flight is abandoned.
+
+The first APB transfer after either reset completes normally, because the
+APB side inserts wait states while the core recovers. A transfer made while
+the core is in reset ends with PSLVERR after 8 wait states. The exact
+outcomes are given in the Inkberry-TAU interface, sections Resets and Where
+requests meet.
+
+A power-up runs as follows:
 
 1. start core_clk and pclk, with test_mode and scan_enable at 0,
 2. hold core_rst_n and presetn low for at least 80 ns, then release them,
 3. load the weights and thresholds over APB and set CTRL.ENABLE,
 4. start the candidate stream.
 
-presetn alone resets only the APB interface, and events keep flowing. The
-outcome of each reset alone is given in the Inkberry-TAU interface, section
-Resets.
+Streams
+-------
+
+core_rst_n is the ARESETn of both streams, so the merge and the sorter must
+be reset by the same signal as the engine, and within the same cycle. No
+beat is accepted or offered until the reset has been released. A candidate
+packet cut by the reset is dropped by the merge, and a tau packet cut by it
+is discarded by the sorter. The first beat accepted after the reset starts a
+new event.
+
+The engine accepts a first beat only while CTRL.ENABLE is set and a
+candidate buffer and an event descriptor are free. Once a packet has
+started, cand_tready stays high up to its last beat. At the nominal rate of
+one event per 1,062 cycles the engine never stalls the merge. A full event
+alone has its last tau beat accepted 1,217 cycles after its first candidate
+beat in the testbench's workload run. tau_tready may stay low for any time, and the engine stops taking
+events when both descriptors are held, so the merge must be able to hold
+its events in that case.
+
+The first beat of every candidate packet carries a 16-bit event tag in bits
+63:48, which comes back in bits 63:48 of every tau beat of that event. We
+suggest the low 16 bits of the bunch crossing number. Every accepted event
+gives exactly one packet, and an event without taus gives one beat with the
+valid bit clear. Empty bunch crossings send no packet and get none, so the
+sorter must align packets by their tag and not by counting. Packets leave in
+event order. Bits 47:46 of the first beat and bits 63:46 of the other beats
+are ignored.
+
+Software
+--------
+
+After both resets CTRL.ENABLE is 0 and the engine accepts no event.
+Software loads the weights, writes the thresholds and then sets ENABLE. The
+register map and the row staging are specified in the Inkberry-TAU
+interface, sections Registers and Weight loading, and the row layout in the
+Inkberry-TAU engine plan, section Weight rows.
+
+Each model m (the seed's eta bin, 0 to 7) needs rows 32m to 32m + 28. A row
+is loaded by a write to WEIGHT_ROW and writes to WEIGHT_DATA0 to
+WEIGHT_DATA7, with WEIGHT_DATA7 last, which commits the row. Back-to-back
+transfers take 6 pclk cycles each (the two APB phases and 4 wait states),
+so the 2,088 writes of all 8 models take about 125 us at 100 MHz.
+
+To reload weights while the engine is running, software clears ENABLE,
+waits until STATUS.BUSY reads 0, loads the rows and sets ENABLE again. The
+event being received when ENABLE is cleared completes normally. A commit
+that ends with PSLVERR wrote nothing, and the row is loaded again from its
+WEIGHT_ROW write. SEED_PT_MIN and SCORE_MIN may be written at any time and
+apply from the next event's first beat.
+
+The weight memory keeps its contents through both resets. It loses them in
+a scan test and at power-down, and must then be loaded again.
+
+Power grid
+----------
+
+The block's grid has followpins on M1 and M2, straps on M5 and M6 (M5 also
+reaches the macros' M4 supply rails), sparse M7 straps, and a mesh of M8
+(horizontal) and M9 (vertical). The mesh straps are 1.6 um wide and repeat
+every 10.8 um for each net, and each VSS strap runs 0.4 um west (M9) or
+south (M8) of a VDD strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - M9 straps (pins)
+     - Strap x positions (um)
+     - M8 ends on the west and east edges, y (um)
+   * - VDD
+     - 18, full height
+     - 5.36 + 10.8 n, n = 0 to 17
+     - 5.36 + 10.8 n, n = 0 to 11
+   * - VSS
+     - 19, full height
+     - 3.36 + 10.8 n, n = 0 to 18
+     - 3.36 + 10.8 n, n = 0 to 11
+
+The M9 straps are the block's supply pins, and the chip's grid must meet
+every one of them. It can come down from the Pad layer above M9 through V9
+on each strap, or continue its own M9 straps through the north and
+south edges at the block's positions. The M8 ends on the west and east
+edges are also pins and can take the chip's M8 straps at the same pitch.
+Since the drop inside the block is measured with every M9 strap held at the
+supply, a strap that the chip leaves unconnected raises it.
+
+The static drop below is counted from the M9 pins, so the chip grid's own
+drop to those pins adds to it. The chip's budget must allow for both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Power at TT
+     - Current at 0.7 V
+     - Worst static drop
+     - Mean drop
+     - Run
+   * - VDD
+     - 50.2 mW
+     - 71.8 mA
+     - 11.3 mV (1.62%)
+     - 1.1 mV
+     - ``full-02``, sign-off
+   * - VSS
+     - 50.2 mW
+     - 71.8 mA
+     - 11.8 mV (1.69%)
+     - 1.0 mV
+     - ``full-02``, sign-off
+
+The target is at most 3% per rail inside the block. The drop analysis
+counts 1.2 mW for each bank macro and 4.5 mW for each weight macro at full
+rate on top of their Liberty power, which are estimates.
+
+Power
+-----
+
+The cooling budget assumes that an empty slot (clocks running, no event in
+flight, APB quiet) draws little power. The engine holds its idle
+standard-cell power under 15% of full load with 82 clock gates at the roots
+of their branches, and every SRAM macro behind a gate of its own that opens
+only for an access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Full load (mW)
+     - Idle (mW)
+     - Run
+   * - standard cells
+     - 15.40
+     - 1.84 (12.0%)
+     - ``full-02``, own power report
+   * - macros, Liberty only (estimate)
+     - 6.36
+     - 2.32
+     - ``full-02``, own power report
+   * - whole block, macros at the full-rate allowance (estimate)
+     - 50.2, of which 34.8 macros
+     - not run
+     - ``full-02``, sign-off
+
+Both runs are at TT with the activity of the testbench's workload run on
+the netlist of the final database. Full load is 12 events at one per 1,062
+cycles, and idle is a 5,200 ns window after them. The macros' idle figure is
+their leakage in the kit's Liberty.
 
 Scan and test
 -------------
+
+The design is full scan with 8 chains that hold all 10,644 flops and shift
+on core_clk at up to 100 MHz. Every stage of a chain inverts, because the
+scan flops (SDFH) have only an inverting output. A chain of odd length
+therefore inverts from scan_in to scan_out, and one of even length does
+not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - scan_in to scan_out
+     - Run
+   * - 0, 2, 4, 6
+     - 1,330
+     - not inverted
+     - ``full-02``
+   * - 1, 3, 5, 7
+     - 1,331
+     - inverted
+     - ``full-02``
+
+The chains differ by 0.1%, and all 8 shift correctly in the gate-level run
+of ``full-02``. The order of the flops in each chain comes with the
+hand-off netlist. The 87 flops of the APB interface, on pclk in functional
+mode, lead chains 1, 2 and 3 (6, 32 and 49 flops in ``full-02``), so a
+chain crosses between the clocks at most twice.
 
 .. list-table::
    :header-rows: 1
@@ -132,81 +437,69 @@ Scan and test
      - chain outputs
    * - core_clk
      - 941 ps
-     - 10 ns shift clock
+     - shift clock, 10 ns
    * - pclk
      - 10 ns
-     - held low
+     - held by the tester
    * - core_rst_n, presetn
      - functional resets
      - held high
 
-The 8 chains hold every flop of the block and shift on core_clk. Every
-stage of a chain inverts, because the scan flops have only an inverting
-output. The chain lengths and order are given by the hand-off netlist. In
-shift mode every data port is timed with 4 ns of the 10 ns cycle outside
-the block on each side. scan_in[k] and scan_out[k] sit on the south edge in
-the k-th eighth from the west.
-
 test_mode switches the APB interface from pclk to core_clk through a plain
-multiplexer, which is not glitch-free. test_mode must therefore change only
-while both clocks are stopped low. While test_mode is 1 both synchronized
-resets are held inactive. Every clock gate is open while scan_enable is 1,
-so the macros are clocked during shift and their contents are lost. After a
-scan test the block needs both resets and a weight load.
+multiplexer, which is not glitch-free, so test_mode must change only while
+both clocks are stopped low. While test_mode is 1 both synchronized resets
+are held inactive. scan_enable selects the scan input of every flop and
+opens every clock gate, so the macros are clocked with enables taken from
+shifting flops and lose their contents. After a scan test the block needs
+both resets and a full weight load.
 
-Power
------
+Figures that rest on estimates
+------------------------------
 
-The target for an empty slot (clocks running, no event in flight, APB
-quiet) is at most 15% of the full-load standard-cell power at the typical
-corner. The engine reaches it with 82 clock gates at the roots of their
-branches. About 3% of the flops run free (control, counters, synchronizers
-and the APB handshake).
+The fakeram macros have abstract models with a typical view only. Every
+figure that depends on them is an estimate:
 
-Every SRAM macro sits behind its own clock gate, which opens only for an
-access, and its ce_in is low when idle. Without the gates the kit's models
-would charge 2.86 mW per macro, 51.5 mW for all 18, in an empty slot. With
-them the macros' clock power is about 4 mW at full rate and none when idle.
-These macro figures rest on the abstract fakeram models and are estimates.
+- the macros' power, both the Liberty part and the full-rate allowance of
+  1.2 mW per bank macro and 4.5 mW per weight macro,
+- the static drop, which includes that power,
+- the timing of every path into or out of a macro, which takes a 10% derate
+  in place of 5% at SS and FF.
 
-The block's VDD and VSS pins are on its M9 mesh. Static IR drop inside the
-block is at most 3% per rail, measured from those pins with each bank macro
-at 1.2 mW and each weight macro at 4.5 mW, which are estimates. The chip
-grid's own drop to the M9 pins adds to it, so the chip's budget must allow
-for both. The block uses every layer up to M9, so chip signals route around
-it.
+The power figures also leave out glitch power, because the activity comes
+from a simulation without cell delays. The nets that the macros drive carry
+no activity in the own power report, which leaves out part of the read
+paths' full-load power, so the idle ratio errs high.
+
+Known limits
+------------
+
+The block is not signed off. ``full-02`` gave SIGNOFF FAIL, and the misses
+below are listed with their figures in ``signoff/pending``:
+
+- setup misses by 15.4 ps at SS on 6 endpoints (lane results of one lane of
+  the MAC array),
+- hold in scan shift misses by up to 72.4 ps at SS on 62 endpoints, from
+  scan_in into the scan inputs of the pclk flops, so shifting at SS is not
+  yet safe,
+- 54 to 105 pins exceed the 320 ps slew limit, worst 373 ps at FF,
+- the final database lost the router's patches, which fails routing, DRC
+  and LVS. The same layout written from the filled database passes all
+  three.
+
+DRC ran the kit's deck on 59 of the die's 294 windows, and LVS traced
+metal and vias only, because the kit has no LVS deck. The macros are black
+boxes in both. The hand-off views were not built from ``full-02``.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database of a clean
-checkout. ``make gds`` writes the layout to ``build/flow/final.gds``, and
-``make views`` writes the others to ``build/flow/views``. Each Liberty view
-is written in a session with only its own corner loaded, since with both
-loaded the fast view would take the slow clock-to-output delays and hide
-hold misses at the chip level. The views are written with the functional
-SDC, whose driving cell on every input adds the drive of a BUFx4 to each
-input arc, about 25 ps, so the chip's own drivers should be timed from the
-pins.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Contents
-   * - GDS
-     - layout of the block with its macros
-   * - LEF
-     - abstract with pin placement, pin layers and blockages
-   * - Liberty
-     - timing model of the block at the slow and fast corners
-   * - netlist
-     - final Verilog netlist with the stitched scan chains
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - constraints of the func and shift modes, written from
-       ``constraints/tau_engine_func.sdc`` and
-       ``constraints/tau_engine_shift.sdc``
-   * - power reports
-     - idle and full-load power, with the SRAM figures marked as estimates
+``make gds`` writes the layout to ``build/flow/final.gds``, and ``make
+views`` writes the abstract LEF with pin placement, the Liberty models, the
+netlist with the stitched chains, the SPEF and the SDC of each mode to
+``build/flow/views``. The README lists the views with their corners. Each
+Liberty view is written in a session with only its own corner loaded, since
+with both loaded the fast view would take the slow clock-to-output delays
+and hide hold misses at the chip level. The views are written with the
+functional SDC, whose driving cell on every input adds the drive of a BUFx4
+to each input arc (about 25 ps), so the chip's own drivers should be timed
+from the pins.

@@ -212,10 +212,9 @@ bits read 0 and ignore writes.
 
 BUSY is 1 from the first accepted beat of an event until its packet has been
 sent, and while any descriptor is held. The counters are 32 bits, wrap at
-2^32, count when the beat is accepted, and are cleared only by core_rst_n.
-A counter read returns its value in one core cycle, so it is always
-coherent, and it is either the value before or after an increment in that
-cycle. The order is free.
+2^32, count every beat as it is accepted or dropped, and are cleared only
+by core_rst_n. A read of a counter while it counts is covered under Where
+requests meet.
 
 An APB transfer ends with PSLVERR, and changes nothing, in these cases:
 
@@ -247,29 +246,117 @@ contents through both resets.
 Where requests meet
 -------------------
 
+Requests meet on a bank macro, on a weight macro, on a register, and on the
+event resources. The table gives the outcome of each case, or that the
+order is free, and the RTL that decides it. An APB access is performed in
+the core cycle in which ``tau_regs`` starts it (``start``), which lies
+between the transfer's setup phase and its completion. Cycles are core_clk
+cycles.
+
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
-   * - two crossbar ports on one bank macro in one cycle
-     - the lower port number wins and the other holds its request; results are unchanged, only later
-   * - APB write to SEED_PT_MIN or SCORE_MIN while an event is in flight
-     - an event uses the values taken at its first beat, so the write affects the next event only
-   * - APB write to CTRL while a packet is being received
-     - the packet completes; the new ENABLE applies from the next first beat
-   * - weight write while busy
-     - PSLVERR, nothing staged or written
-   * - counter read while it counts
-     - value before or after the increment, the order is free
+     - Decided by
+   * - crossbar ports 2 and 3 on one bank macro (two constituents of one
+       seed in one bank)
+     - Port 2 is granted. Port 3 keeps its request and index and is granted
+       in a later cycle in which port 2 addresses another macro. Port 2
+       makes at most 4 reads per seed, so a seed loses at most 4 cycles, and
+       its job is offered up to that much later with the same features.
+     - ``tau_xbar`` ``read_grant`` (lowest port wins), ``tau_fetch``
+       ``request_next``
+   * - crossbar ports 0 and 1
+     - They never meet. They read candidates 2j and 2j + 1, whose banks
+       (index bits 2:0) differ. The gather advances only when both are
+       granted.
+     - ``tau_cone_gather`` ``pair_granted``
+   * - a gather port (0 or 1) and a fetch port (2 or 3)
+     - They never meet. The gather and the fetch work on different events,
+       which hold different candidate buffers. If they met, the gather port
+       would win.
+     - buffer bit of ``read_buffer``, ``tau_xbar`` ``read_grant``
+   * - the ingest write and a read on one bank macro
+     - They never meet, because a buffer is read only after its event has
+       been announced to the gather. The simulation assertion in
+       ``tau_xbar`` checks it. If they met, the write would take the macro.
+     - ``tau_xbar`` ``write_hit``
+   * - a weight row commit and a network read of the weight macros
+     - They never meet. A weight write is refused while ENABLE or BUSY is 1,
+       and the network reads weights only while a descriptor is held, which
+       keeps BUSY at 1. If they met, the commit would take the macros.
+     - ``tau_regs`` ``weight_blocked``, ``tau_weight_mem`` ``commit``
+   * - weight write (WEIGHT_ROW or WEIGHT_DATA) while ENABLE or BUSY is 1
+     - PSLVERR. Nothing is staged or written, and ROW_VALID and WORD_MASK
+       keep their values.
+     - ``tau_regs`` ``access_error``, ``forward``
+   * - write to CTRL.ENABLE = 0 while the merge offers a first beat
+     - A packet already started completes. A first beat can still be
+       accepted in the cycle after the write is performed, because
+       cand_tready is registered, and that event completes normally and
+       sets BUSY. No first beat is accepted once the transfer has
+       completed. Between the transfer's setup phase and its completion the
+       order is free.
+     - ``tau_ingest`` ``cand_ready``
+   * - write to CTRL.ENABLE = 1
+     - cand_tready can rise in the second cycle after the write is
+       performed, if a buffer and a descriptor are free.
+     - ``tau_ingest`` ``cand_ready``
+   * - write to SEED_PT_MIN or SCORE_MIN while an event is in flight
+     - The event keeps the values taken at its first beat. A first beat
+       accepted in the cycle in which the write is performed takes the old
+       value. Every event whose first beat is accepted after the transfer
+       has completed takes the new value, and for a first beat during the
+       transfer the order is free.
+     - ``tau_ingest`` ``threshold``, ``entry_score_min``
+   * - read of STATUS while an event starts or ends
+     - BUSY reads as it stood in the cycle in which the read is performed.
+       BUSY rises at the end of the cycle of the first beat, and falls at
+       the end of the cycle in which the last tau beat of the last event
+       held is accepted.
+     - ``tau_ingest`` ``busy``
+   * - read of EVENT_COUNT, TAU_COUNT or DROPPED_BEATS while it counts
+     - The 32 bits are taken in one edge, so a read never mixes two values.
+       A tau beat accepted in cycle t is in EVENT_COUNT or TAU_COUNT from
+       cycle t + 2, and a dropped candidate beat in DROPPED_BEATS from cycle
+       t + 3, because the count pulses are registered. A read therefore returns every beat accepted
+       or dropped before the transfer's setup phase and none after its
+       completion. For a beat in between the order is free.
+     - ``tau_regs`` ``packet_counted``, ``tau_counted``,
+       ``drop_counted``, ``response_data``
+   * - two APB transfers
+     - They never overlap. The interface raises a new request only after
+       the previous ACK has fallen, and the core performs each access once.
+     - ``tau_apb_if`` ``issue``
+   * - release of a candidate buffer or descriptor and a first beat that
+       waits for it
+     - A resource released in cycle t can be taken by a first beat in
+       cycle t + 1 at the earliest. A release and a take never fall in one
+       cycle.
+     - ``tau_ingest`` ``cand_ready`` (computed from the next state)
+   * - release of the list register and the gather's next copy
+     - The fetch releases the list register in the cycle in which the last
+       read of the event's last seed is granted, and the gather can copy
+       the next event's lists from the following cycle on.
+     - ``tau_fetch`` ``list_release``, ``tau_cone_gather`` ``copy``
    * - core_rst_n during a candidate packet
-     - cand_tready is low at once; the rest of the packet must be dropped by the sender, which shares the reset
+     - cand_tready is low at once. The rest of the packet must be dropped by
+       the sender, which shares the reset.
+     - ``tau_engine`` ``cand_tready``
    * - core_rst_n during a tau packet
-     - tau_tvalid is low at once; the sorter shares the reset and discards the partial packet
+     - tau_tvalid is low at once. The sorter shares the reset and discards
+       the partial packet.
+     - ``tau_engine`` ``tau_tvalid``
    * - core_rst_n during an APB transfer
-     - the transfer ends with PSLVERR or completes; a write may or may not take effect
+     - The transfer ends with PSLVERR or completes. A write may or may not
+       take effect, and a read performed before the reset returns the value
+       from before it.
+     - ``tau_regs`` ``ready``, ``response_data`` (not reset)
    * - presetn during an APB transfer
-     - the transfer is abandoned; a write may or may not take effect, and the core keeps its registers
+     - The transfer is abandoned. A write may or may not take effect, and
+       the core keeps its registers.
+     - ``tau_apb_if`` ``reset``, ``tau_engine`` ``apb_pready``
 
 Resets
 ------

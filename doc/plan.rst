@@ -388,7 +388,9 @@ job. A seed with m constituents occupies the network for
 
 cycles, which is 97 for m = 8. Of these, 93 are multiply-accumulate cycles
 and 4 are the reads of the shift and bias rows, so an event of 8 full cones
-takes 776 cycles against the 744 of the architecture plan. The output sends
+takes 776 cycles. The reference model counts the 744 multiply-accumulate
+cycles of such an event (busy 744 for 23 of the 24 events of the workload
+case, and 736 for the one with a cone of 6). The output sends
 the packet's last beat 11 cycles after the last seed's result.
 
 Back to back, the network is the only limit and a packet ends every 776
@@ -482,8 +484,8 @@ At the nominal rate an event's network work ends at cycle 1,206, before its
 successor's first job (cycle 1,062 + 402), so events never queue and the
 first row applies. It leaves 1,300 cycles of margin on the buffer and 907
 on the descriptor. The worst case is the second event of a burst, which
-arrives 256 cycles after the first and waits for all 8 of its seeds. The
-architecture plan estimated a hold of about 1,200 cycles. Gaps inside a
+arrives 256 cycles after the first and waits for all 8 of its seeds, and
+holds its buffer for 1,342 cycles in the workload run. Gaps inside a
 candidate packet lengthen both holds by their own length. With tau_tready
 low the holds have no bound, and the reservation rule keeps cand_tready low
 instead.
@@ -552,9 +554,8 @@ valid at the port (F0).
        and the pid and charge flags)
      - lane input register, the job slot in ``tau_fetch``
 
-Two things differ from the architecture plan. F2 selects buffer and bank in
-one 16:1 select, and F3 forms the features instead of carrying the record
-to the array. The lane input register is therefore the job slot register in
+F2 selects buffer and bank in one 16:1 select, and F3 forms the features
+rather than carrying the raw record to the array. The lane input register is therefore the job slot register in
 ``tau_fetch``, which sits by the crossbar. The wire to the array is taken
 in the following cycle, when the sequencer loads the job into a feature
 buffer.
@@ -583,9 +584,8 @@ into a 24-bit accumulator. The first input of a pass loads the pre-shifted
 bias in place of the old sum.
 
 Each lane picks its weight byte from the 256-bit row through a one-hot
-AND-OR select of 9 inputs, whose select is registered a cycle ahead. The
-architecture plan expected at most 6 inputs per layer, and L2 uses exactly
-6.
+AND-OR select of 9 inputs, whose select is registered a cycle ahead. L2
+alone uses 6 of them (three neurons, for even and odd inputs).
 
 .. list-table::
    :header-rows: 1
@@ -606,7 +606,7 @@ architecture plan expected at most 6 inputs per layer, and L2 uses exactly
      - l
      - L3 output l mod 16
 
-The plan's reduction tree is built from lane pairs. In L3 and L4 one lane
+The reduction tree is built from lane pairs. In L3 and L4 one lane
 of each pair (2k, 2k + 1) adds its partner's product into its own
 accumulator. The accumulating lane is the even one in lanes 0 to 15 and the
 odd one in lanes 16 to 31, so L3 neuron n ends in lane 2n for n below 8 and
@@ -1076,7 +1076,7 @@ chains in the order of their scan_in pins along the south edge. Within a
 strip the chain climbs the west half and comes down the east half, row band
 by row band, so that both ends lie by the south pins. The lengths then
 differ by one flop at most, well inside the 10% balance target (1,316 and
-1,317 flops in the first placed trial). A synchronizer's first stage is
+1,317 flops in the first placed trial, 1,330 and 1,331 in ``full-02``). A synchronizer's first stage is
 never the last flop of a chain, because it can go metastable.
 
 The 87 flops behind ``tau_clock_mux`` run on pclk in functional mode. In
@@ -1119,17 +1119,211 @@ Since every clock gate is open while shifting, the macros are clocked with
 ce_in and we_in taken from shifting flops. Their contents are therefore
 lost in a scan test, and the weights must be reloaded after it.
 
+Main sizes and margins
+----------------------
+
+Lane count
+~~~~~~~~~~
+
+The lane count sets the network's cycles per event, which must stay under
+the event interval of 1,062 cycles, and the width of the weight word, one
+byte per lane. Every layer is mapped so that one weight row serves all
+lanes in a cycle. For LANES lanes and a seed of m constituents the rules of
+Network schedule become:
+
+- L1 and L2 spread their outputs over the lanes, as L2 does at 32 lanes,
+  and take 8 ceil(16m / LANES) and 16 ceil(12m / LANES) cycles,
+- L3 gives each neuron floor(LANES / 16) lanes joined by the reduction
+  tree, and takes 24 / floor(LANES / 16) cycles,
+- L4 takes ceil(32 / LANES) cycles,
+- each seed adds 4 reads of the shift and bias rows.
+
+For a full event of 8 seeds with 8 constituents each this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - L1
+     - L2
+     - L3
+     - L4
+     - Cycles per seed
+     - Cycles per event
+     - Lanes busy
+     - Weight macros
+   * - 28
+     - 40
+     - 64
+     - 24
+     - 2
+     - 134
+     - 1,072
+     - 82%
+     - 2
+   * - 32
+     - 32
+     - 48
+     - 12
+     - 1
+     - 97
+     - 776
+     - 100%
+     - 2
+   * - 40
+     - 32
+     - 48
+     - 12
+     - 1
+     - 97
+     - 776
+     - 80%
+     - 3
+
+At 32 lanes a full seed's 2,976 multiplies fill exactly 93 cycles, because
+its L1 and L2 outputs (128 and 96) and L3's 16 neurons of two lanes are
+whole multiples of the lane count. The reference model counts the 32-lane
+schedule (93 cycles per full seed, busy 744 per full event), and the
+figures at 28 and 40 lanes follow from the rules above. At 28 lanes the
+multiplies alone would take 851 cycles per event, but the same mapping
+leaves lanes idle and needs 1,072 cycles, 10 more than the interval. At 40
+lanes no layer gets faster, and the 320-bit weight word needs a third
+weight macro. We therefore build 32 lanes, which leaves 286 cycles (27%)
+of the interval unused back to back.
+
+The MAC array is 34,608 cells and 4,426 um² at 32 lanes in the
+hierarchical synthesis of the first synthesis record, about 1,080 cells
+per lane with its share of the stores. Scaled by lanes, 28 would save
+about 4,300 cells, and 40 would add about 8,700 cells and the third macro.
+
+Cell count
+~~~~~~~~~~
+
+The first estimate was 50,000 cells as placed, and every cell count was an
+estimate until trial synthesis. The first synthesis gave 70,032 cells
+(record First synthesis at full size), 40% over. The MAC array (34,608
+cells in the hierarchical synthesis) and the cone gather (17,364), which
+merges two candidates a cycle into 8 sorted lists, hold 70% of the cell
+area. A cell of the scan-swapped
+netlist averages 0.143 um², so 50,000 cells would have been about
+7,167 um² against the 9,972.5 um² measured at RTL freeze.
+
+The flow adds about 5,200 cells after synthesis. In ``full-02`` 3,827 of
+them are hold buffers (3,608 after the clock tree, 15 in shift-mode hold
+and 204 after global routing), and most of the rest are clock tree and
+repair buffers. ``full-02`` placed 74,795 cells with 10,614 um² of standard
+cells. The corrected estimate is therefore 70,000 cells from synthesis and
+75,000 placed, which leaves 25% of the sign-off limit of 100,000 cells.
+
+Outline
+~~~~~~~
+
+The die is a 3:2 rectangle, wide side horizontal, and is fixed at RTL
+freeze from the measured cell area. The core area A is the cell area of
+the scan-swapped netlist plus the macro area, divided by the starting
+utilization of 54%, and a margin of 2.16 um surrounds the core. For the die
+to be 3:2 with equal margins, a core of width w is (w - 2.16) / 1.5 high,
+so w solves w (w - 2.16) / 1.5 = A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 50,000 cells estimated
+     - RTL freeze
+   * - cells (um²)
+     - 7,167
+     - 9,972.5
+   * - macros (um²)
+     - 3,898.5
+     - 3,898.5
+   * - core area A at 54% (um²)
+     - 20,491
+     - 25,687
+   * - core (um)
+     - 176.4 x 116.2
+     - 197.37 x 130.14
+   * - die (um)
+     - 180.7 x 120.5
+     - 201.69 x 134.46
+
+After placement, the clock tree and repair, the standard cells and macros
+fill 56.9% of the core in ``full-02``.
+
+Margins
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Limit
+     - Design
+     - Margin
+     - Source
+   * - network cycles per full event, back to back
+     - 1,062
+     - 776
+     - 286 (27%)
+     - schedule, bench 768
+   * - candidate buffer hold at the nominal rate
+     - 2,124 (reuse by event N + 2)
+     - 824
+     - 1,300
+     - workload run
+   * - descriptor hold at the nominal rate
+     - 2,124
+     - 1,217
+     - 907
+     - workload run
+   * - constituent fetch
+     - 4 cycles
+     - 4 cycles
+     - none
+     - fetch-bound unit bench
+   * - weight word
+     - 256 bits in 2 macros
+     - 32 lanes of 8 bits
+     - none
+     - this section
+   * - routed setup slack at SS
+     - 0 ps
+     - -15.4 ps
+     - missed
+     - ``full-02``, sign-off
+   * - static drop per rail
+     - 3%
+     - 1.69%
+     - 1.31 points
+     - ``full-02``, sign-off
+   * - idle standard-cell power
+     - 15% of full load
+     - 12.0%
+     - 3.0 points
+     - ``full-02``, own power report
+   * - SLVT share
+     - 32% of cells
+     - 2.7%
+     - 29.3 points
+     - ``full-02``
+   * - scan chain balance
+     - 10%
+     - 0.1%
+     - 9.9 points
+     - ``full-02``
+   * - placed cells
+     - 100,000
+     - 74,795
+     - 25%
+     - ``full-02``
+
+The timing budget of each critical path is given under Timing budget at
+the slow corner.
+
 Floorplan
 ---------
 
-The die is a 3:2 rectangle, wide side horizontal. Its core area is the
-cell area of the scan-swapped netlist plus the macro area, divided by the
-starting utilization of 54%, and a margin of 2.16 um surrounds the core.
-For the die to be 3:2 with equal margins, the core width is 1.5 times its
-height plus one margin. With the architecture plan's estimate of 7,000 um²
-of cells and 3,899 um² of macros the core area is 10,899 / 0.54 = 20,183
-um², about 174 by 116 um. The outline is fixed at RTL freeze from the
-measured cell area.
+The die and its core are derived under Main sizes and margins.
 
 The regions follow the data flow from west to east. Their widths come from
 the measured cell area of each unit at one cell density outside the macros
@@ -1179,7 +1373,8 @@ wide and carries routing only.
      - south, in the middle fifth
 
 Pins on the west and east edges use M4 and M6, and those on the south edge
-M5 and M7. Signals route on M1 to M7, and M8 and M9 carry power only.
+M5 or M7 (every south pin of ``full-02`` is on M5). Signals route on M1 to
+M7, and M8 and M9 carry power only.
 
 .. list-table::
    :header-rows: 1
@@ -1200,7 +1395,8 @@ Static drop is at most 3% on each rail. For the analysis each bank macro
 counts 1.2 mW and each weight macro 4.5 mW at full rate, on top of its
 Liberty power. Both figures are estimates on abstract models.
 
-The figures of the first floorplan are taken from the trial run record.
+The floorplan of ``full-02`` has these figures. Region positions count
+from the west edge of the core, which lies 2.16 um inside the die.
 
 .. list-table::
    :header-rows: 1
@@ -1208,31 +1404,31 @@ The figures of the first floorplan are taken from the trial run record.
    * - Item
      - Value
    * - cell area, scan-swapped netlist (um²)
-     -
+     - 9,972.5
    * - macro area (um²)
-     -
+     - 3,898.5
    * - core (um)
-     -
+     - 197.37 x 130.14
    * - die (um)
-     -
+     - 201.69 x 134.46
    * - utilization
-     -
+     - 54.0%
    * - cell density outside macros and keep-outs
-     -
+     - 50.9%
    * - ingest, x (um)
-     -
+     - 0 to 9.56
    * - bank ring, x (um)
-     -
+     - 9.56 to 84.02
    * - crossbar channel width (um)
-     -
+     - 34.15
    * - W0, x (um)
-     -
+     - 84.02 to 104.74
    * - array, x (um)
-     -
+     - 104.74 to 173.14
    * - W1, x (um)
-     -
+     - 173.14 to 193.86
    * - output, x (um)
-     -
+     - 193.86 to 197.37
 
 Timing budget at the slow corner
 --------------------------------
@@ -1300,9 +1496,9 @@ leaves about 865 ps for clock-to-output, logic and setup. The macros take
      - pclk port
      - 5.47 ns and 4.97 ns inside
 
-The architecture plan's cone test (subtract and clamp, then square, add
-and compare) is built as a window test and a table, and the plan's wire to
-the array in F3 moved to the cycle after the fetch. Flops and clock buffers
+The cone test is built as a window test and a table (see Cone gather),
+and the wire to the array is taken in the cycle after F3 (see Read crossbar
+and constituent fetch). Flops and clock buffers
 are LVT. SLVT is used only on paths that need it, and is at most 32% of the
 cells.
 
