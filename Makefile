@@ -15,7 +15,7 @@ export SYNTH_LIBS SYNTH_SEQ_LIB SYNTH_ARGS DONT_USE CLOCK_PERIOD ABC_DRIVER ABC_
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO TAP_CELL TAP_DISTANCE SIGNAL_LAYERS CLOCK_LAYERS
 export SCAN_CHAINS SCAN_BALANCE_PCT PLACE_DENSITY CELL_PADDING SETUP_MARGIN REPAIR_MAX_UTILIZATION SLVT_MAX_PCT
 export SDC_SHIFT CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MACRO_CLOCK_LEAD HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN \
-  HOLD_MAX_BUFFER_PCT ROUTING_ADJUSTMENT DETAIL_ROUTE_ITERATIONS FILL_CELLS RCX_RULES TYPICAL_LIBS FLOW_HOME \
+  HOLD_MAX_BUFFER_PCT HOLD_CELLS ROUTING_ADJUSTMENT DETAIL_ROUTE_ITERATIONS FILL_CELLS RCX_RULES TYPICAL_LIBS FLOW_HOME \
   ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR
 
 # Each stage's digest covers the settings it reads and the tool versions
@@ -24,8 +24,9 @@ PLACE_SETTINGS := $(SYNTH_SETTINGS) SDC_FUNC THREADS CORE_UTILIZATION CORE_ASPEC
   TAP_DISTANCE SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS SCAN_BALANCE_PCT PLACE_DENSITY CELL_PADDING \
   SETUP_MARGIN REPAIR_MAX_UTILIZATION SLVT_MAX_PCT
 ROUTE_SETTINGS := $(PLACE_SETTINGS) SDC_SHIFT CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
-  MACRO_CLOCK_LEAD HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN HOLD_MAX_BUFFER_PCT ROUTING_ADJUSTMENT DETAIL_ROUTE_ITERATIONS FILL_CELLS \
-  ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR
+  MACRO_CLOCK_LEAD HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN HOLD_MAX_BUFFER_PCT HOLD_CELLS ROUTING_ADJUSTMENT \
+  DETAIL_ROUTE_ITERATIONS FILL_CELLS
+ECO_SETTINGS := $(ROUTE_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPAIR
 TOOL_VERSIONS := $(shell yosys -V 2>&1) openroad $(shell openroad -version 2>&1)
 digest = STAGE_SETTINGS='$(foreach v,$(1),$(v)=$($(v));) $(TOOL_VERSIONS)'
 
@@ -101,8 +102,8 @@ finish: detail_route
 	  $(FLOW_DIR)/12_detail_route.odb -- $(OPENROAD) flow/finish.tcl
 
 eco: finish
-	@$(call digest,$(ROUTE_SETTINGS)) $(STAGE) 14_eco $(FLOW_DIR)/final.odb flow/eco.tcl $(ROUTE_INPUTS) \
-	  $(FLOW_DIR)/13_finish.odb -- $(OPENROAD) flow/eco.tcl
+	@$(call digest,$(ECO_SETTINGS)) $(STAGE) 14_eco $(FLOW_DIR)/final.odb flow/eco.sh flow/eco.tcl $(ROUTE_INPUTS) \
+	  $(FLOW_DIR)/13_finish.odb -- bash flow/eco.sh
 
 gds: eco
 	@$(call digest,$(ROUTE_SETTINGS)) $(STAGE) 15_gds $(FLOW_DIR)/final.gds flow/gds.sh $(FLOW_DIR)/final.def \
@@ -135,15 +136,17 @@ flow-command:
 flow-selftest: scan_stitch
 	scripts/flow_selftest.sh
 
-# Pictures of the floorplan and the placed design
-IMAGE_STAGES := 2_floorplan 8_detail_place
+# Pictures of the floorplan, the placed design and, once there is one, the final layout
+IMAGE_STAGES = 2_floorplan 8_detail_place $(if $(wildcard $(FLOW_DIR)/final.odb),final)
 images: detail_place
 	@mkdir -p $(FLOW_DIR)/images
 	@for stage in $(IMAGE_STAGES); do \
 	  IMAGE_ODB=$(FLOW_DIR)/$$stage.odb IMAGE_TSV=$(FLOW_DIR)/images/$$stage.tsv \
 	    $(OPENROAD) scripts/layout_dump.tcl > $(FLOW_DIR)/logs/image_$$stage.log 2>&1 && \
-	  python3 scripts/layout_image.py $(FLOW_DIR)/images/$$stage.tsv $(FLOW_DIR)/images/$$stage.png || exit 1; \
-	  echo "$(FLOW_DIR)/images/$$stage.png"; \
+	  $${PYTHON_EXE:-python3} scripts/layout_image.py $(FLOW_DIR)/images/$$stage.tsv $(REPORT_DIR)/1_units.tsv \
+	    $(FLOW_DIR)/images/$$stage.png >> $(FLOW_DIR)/logs/image_$$stage.log 2>&1 || \
+	    { echo "images: $$stage failed, see $(FLOW_DIR)/logs/image_$$stage.log"; exit 1; }; \
+	  echo "$(FLOW_DIR)/images/$$stage.png $(FLOW_DIR)/images/$${stage}_units.tsv"; \
 	done
 
 clean-flow:

@@ -133,34 +133,101 @@ proc test_mux_clock_input {} {
 # Hang the test clock mux on the core_clk tree where the pclk flops, clocked
 # through it in shift mode, arrive with the core_clk registers
 proc attach_test_mux_clock {iterm} {
-  set means [dict create]
-  foreach clock {core_clk pclk} {
-    set arrivals {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-    dict set means $clock [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  }
+  set pclk_pins [all_registers -clock pclk -clock_pins]
+  set core_mean [mean_arrival [all_registers -clock core_clk -clock_pins]]
   # The pclk flops' mean includes pclk itself, which reaches no register
   # before the mux, so the mux-to-register delay is that mean
-  set target [expr {[dict get $means core_clk] - [dict get $means pclk]}]
+  set target [expr {$core_mean - [mean_arrival $pclk_pins]}]
+  lassign [nearest_tap $target] net error
+  $iterm connect $net
+  utl::info FLW 55 [format "test clock mux taps core_clk at %s, %.1f ps from the %.1f ps aimed at" \
+    [$net getName] $error $target]
 
+  retune_test_mux_clock
+}
+
+# pclk enters the mux on a shorter arc than core_clk, so the tap is corrected
+# by the pclk flops' arrival with the mux switched to core_clk. Functional
+# timing doesn't see the tap, since test_mode holds the mux on pclk there.
+# Returns the nets whose loads changed.
+proc retune_test_mux_clock {} {
+  set iterm [attached_test_mux_input]
+  set old_net [$iterm getNet]
+  set pclk_pins [all_registers -clock pclk -clock_pins]
+  set core_mean [mean_arrival [all_registers -clock core_clk -clock_pins]]
+  set_case_analysis 1 [get_ports test_mode]
+  set shift_error [expr {[mean_arrival $pclk_pins] - $core_mean}]
+  set_case_analysis 0 [get_ports test_mode]
+
+  set target [expr {[tap_arrival $old_net] - $shift_error}]
+  lassign [nearest_tap $target] net error
+  utl::info FLW 56 [format "shift mode puts the pclk flops %.1f ps from the core_clk registers; tap %s, %.1f ps from the %.1f ps aimed at" \
+    $shift_error [$net getName] $error $target]
+  if {$net eq $old_net} {
+    return {}
+  }
+  $iterm disconnect
+  $iterm connect $net
+  return [list $old_net $net]
+}
+
+# The test clock mux input once it hangs on the tree: the one load of the
+# free-running core_clk tree that is neither a buffer, a register, a clock
+# gate nor a macro
+proc attached_test_mux_input {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ![on_free_core_clock_tree $net]} continue
+    foreach iterm [$net getITerms] {
+      set load [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] || [$load isBlock] || [regexp {^(BUF|INV|CKINV|SDFH|DFF|ICG)} [$load getName]]} continue
+      lappend found $iterm
+    }
+  }
+  foreach iterm [[[[ord::get_db_block] findBTerm core_clk] getNet] getITerms] {
+    set load [[$iterm getInst] getMaster]
+    if {[$load isBlock] || [regexp {^(BUF|INV|CKINV|SDFH|DFF|ICG)} [$load getName]]} continue
+    lappend found $iterm
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 57 "expected one test clock mux input on the core_clk tree, found [llength $found]:\
+      [lmap iterm $found { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] ([[[$iterm getInst] getMaster] getName]) }]"
+  }
+  return [lindex $found 0]
+}
+
+proc mean_arrival {pins} {
+  set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Arrival at a net of the free-running core_clk tree, at its driver
+proc tap_arrival {net} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return 0.0
+  }
+  return [get_property [sta_pin $driver] arrival_max_rise]
+}
+
+# The net of the free-running core_clk tree whose arrival is nearest a target
+proc nearest_tap {target} {
   set best_net [[[ord::get_db_block] findBTerm core_clk] getNet]
   set best_error [expr {abs($target)}]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm Y]
-    set net [$output getNet]
+    set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL" || ![on_free_core_clock_tree $net]} continue
-    set error [expr {abs([get_property [sta_pin $output] arrival_max_rise] - $target)}]
+    set error [expr {abs([tap_arrival $net] - $target)}]
     if {$error < $best_error} {
       set best_error $error
       set best_net $net
     }
   }
-  $iterm connect $best_net
-  utl::info FLW 55 [format "test clock mux taps core_clk at %s, %.1f ps from the %.1f ps aimed at" \
-    [$best_net getName] $best_error $target]
+  return [list $best_net $best_error]
 }
 
 # A net reached from the core_clk port through buffers alone

@@ -35,6 +35,53 @@ proc load_checkpoint {odb} {
   set_parasitics_model
 }
 
+# Hold repair may take the kit's delay cells, which the dont-use list bars
+# from every other repair because they are slow and weak
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells -quiet [lmap name $::env(HOLD_CELLS) { string cat */ $name }]]
+  if {[llength $delay_cells] == 0} {
+    utl::error FLW 3 "no hold delay cell among $::env(HOLD_CELLS)"
+  }
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin -max_utilization $::env(REPAIR_MAX_UTILIZATION) \
+    -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
+  set_dont_use $delay_cells
+}
+
+# Placed cells that touch one of the given cells in its row
+proc abutting_cells {cells} {
+  set block [ord::get_db_block]
+  set bin [expr {5 * [$block getDbUnitsPerMicron]}]
+  set grid [dict create]
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      dict lappend grid $x,[expr {[$box yMin] / $bin}] $inst
+    }
+  }
+  set given [dict create]
+  foreach inst $cells {
+    dict set given $inst 1
+  }
+  set found [dict create]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set y [$box yMin]
+    for {set x [expr {([$box xMin] - 1) / $bin}]} {$x <= ([$box xMax] + 1) / $bin} {incr x} {
+      if {![dict exists $grid $x,[expr {$y / $bin}]]} continue
+      foreach other [dict get $grid $x,[expr {$y / $bin}]] {
+        set other_box [$other getBBox]
+        if {[$other_box yMin] != $y || [dict exists $given $other]} continue
+        if {[$other_box xMax] == [$box xMin] || [$other_box xMin] == [$box xMax]} {
+          dict set found $other 1
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
 proc set_parasitics_model {} {
   source $::env(RC_TCL)
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)

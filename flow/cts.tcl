@@ -51,8 +51,7 @@ report_clock_latencies 9_cts
 # Repair at both corners
 repair_design -max_utilization $::env(REPAIR_MAX_UTILIZATION)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(REPAIR_MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(REPAIR_MAX_UTILIZATION) \
-  -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,96 +1,182 @@
-# Timing ECO on the routed database: repair on extracted parasitics, then
-# route again only the nets whose cells were added, moved or resized
+# Timing ECO on the routed database, one step a session (ECO_STEP):
+#   extract  parasitics of ECO_IN into ECO_SPEF, and nothing written back
+#   func     repair slew, setup and hold in the functional mode on ECO_SPEF
+#   shift    repair hold in the scan shift mode on ECO_SPEF
+#   final    write the final database, netlist and DEF, then extract them
+#   report   report a mode on the final database and its SPEF
+# A repair step routes again only the nets of changed cells, and writes ECO_OUT.
+# Extraction drops the router's patches from the database in memory, so no
+# session that extracts writes a database after it.
 source flow/common.tcl
 source flow/clock_tools.tcl
 
+set step $::env(ECO_STEP)
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set ::clock_tree_built 1
-load_checkpoint $flow_dir/13_finish.odb
+read_libraries
+read_db $::env(ECO_IN)
+foreach pattern $::env(DONT_USE) {
+  set_dont_use [get_lib_cells -quiet */$pattern]
+}
+read_constraints [expr {$mode eq "shift" ? $::env(SDC_SHIFT) : $::env(SDC_FUNC)}]
+set_parasitics_model
 
-# The database and DEF go out ahead of any extraction, which drops the
-# router's patches from what write_def sees. A repair below writes them again.
-write_db $flow_dir/final.odb
-write_def $flow_dir/final.def
-write_verilog $flow_dir/final.v
-
-# The kit has one set of extraction rules, used for both corners. The SPEF
-# is read back so that both corners are annotated.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $flow_dir/14_eco_before.spef
-read_spef $flow_dir/14_eco_before.spef
-report_stage 14_eco_before
-report_hold 14_eco_before
-
-# Only a database that misses its margins is repaired
-set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
-set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
-set repair [expr {$::env(ECO_REPAIR) && ($setup_slack < 0 || $hold_slack < 0)}]
-utl::info FLW 71 [format "routed setup slack %.1f ps, hold slack %.1f ps: %s" $setup_slack $hold_slack \
-  [expr {$repair ? "repairing" : "no repair"}]]
-
-if {$repair} {
-  # Cells as routed
-  set block [ord::get_db_block]
-  set routed [dict create]
-  foreach inst [$block getInsts] {
-    dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-
-  # Repair with margins that cover the difference between this extraction and sign-off's
-  remove_fillers
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(REPAIR_MAX_UTILIZATION)
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(REPAIR_MAX_UTILIZATION) \
-    -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
-  detailed_placement
-
-  # Wires of every net on a changed cell go, so that the router connects the new pins
-  set changed 0
-  set nets [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::info FLW 70 "$changed cells added, moved or resized; [dict size $nets] nets to route again"
-  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/14_eco.congestion.rpt
-
-  detailed_route \
-    -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
-    -output_drc $report_dir/14_eco.drc.rpt \
-    -verbose 1
-  filler_placement $::env(FILL_CELLS)
+# The kit has one set of extraction rules, used for both corners
+proc extract_to {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
 }
 
+switch $step {
+  extract {
+    extract_to $::env(ECO_SPEF)
+    exit
+  }
+  final {
+    write_db $flow_dir/final.odb
+    write_def $flow_dir/final.def
+    write_verilog $flow_dir/final.v
+    check_placement -verbose
+    check_supplies
+    check_macros
+    check_scan_chains final
+    extract_to $flow_dir/final.spef
+    read_spef $flow_dir/final.spef
+    report_stage final
+    report_hold final
+    report_clock_latencies final
+    report_clock_skew -digits 1 > $report_dir/final.skew.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final.electrical.rpt
+    exit
+  }
+  report {
+    read_spef $::env(ECO_SPEF)
+    report_hold final_$mode
+    report_checks -path_delay max -group_path_count 3 -digits 1 > $report_dir/final_$mode.setup_paths.rpt
+    exit
+  }
+}
+
+# Repair steps
+read_spef $::env(ECO_SPEF)
+set tag 14_eco_$step
+report_stage ${tag}_before
+report_hold ${tag}_before
+report_check_types -max_slew -max_capacitance -violators > $report_dir/${tag}_before.electrical.rpt
+
+# The test clock mux's tap is set again on routed parasitics; functional
+# timing doesn't see it
+set tap_nets {}
+if {$step eq "func"} {
+  set tap_nets [retune_test_mux_clock]
+}
+
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+if {$step eq "shift"} {
+  set needed [expr {$hold_slack < $::env(ECO_HOLD_MARGIN)}]
+} else {
+  set needed [expr {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || $cap_misses > 0 || [llength $tap_nets] > 0}]
+}
+set repair [expr {$::env(ECO_REPAIR) && $needed}]
+utl::info FLW 71 [format "%s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses: %s" \
+  $step $setup_slack $hold_slack $slew_misses $cap_misses [expr {$repair ? "repairing" : "no repair"}]]
+if {!$repair} {
+  file copy -force $::env(ECO_IN) $::env(ECO_OUT)
+  exit
+}
+
+# Cells as routed
+set block [ord::get_db_block]
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# The guides of the routed nets are restored, so only changed nets are routed again
+remove_fillers
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
+global_route -start_incremental
+if {$step eq "func"} {
+  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN) \
+    -max_utilization $::env(REPAIR_MAX_UTILIZATION)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(REPAIR_MAX_UTILIZATION)
+}
+repair_hold $::env(ECO_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# Wires of every net on a changed cell go, so that the router connects the
+# new pins. So do those of the cells that abut a changed cell in its row,
+# whose pin access the new neighbour can block (DRT-1231 on a net that was
+# never touched).
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  lappend changed $inst
+}
+set rerouted [concat $changed [abutting_cells $changed]]
+set nets [dict create]
+foreach inst $rerouted {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net $tap_nets {
+  dict set nets [$net getName] $net
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 70 "$step: [llength $changed] cells added, moved or resized, [expr {[llength $rerouted] - [llength $changed]}] abutting them; [dict size $nets] nets to route again"
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/$tag.congestion.rpt
+
+# A pin that the router still finds no access to gets its net routed again
+# too, up to a few times
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+      -output_drc $report_dir/$tag.drc.rpt \
+      -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+    utl::error FLW 72 "$step: detailed routing failed: $message"
+  }
+  set iterm [[ord::get_db_block] findITerm [string map {\\ {}} $pin]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 73 "$step: no net on $pin, which the router found no access to"
+  }
+  utl::warn FLW 74 "$step: no access to $pin, so its net is routed again"
+  set wire [[$iterm getNet] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set markers 0
+if {[file exists $report_dir/$tag.drc.rpt]} {
+  set file [open $report_dir/$tag.drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+utl::info FLW 60 "$step: detailed routing left $markers violation markers"
+
+filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 check_supplies
-check_macros
-check_scan_chains final
-
-if {$repair} {
-  write_db $flow_dir/final.odb
-  write_def $flow_dir/final.def
-  write_verilog $flow_dir/final.v
-}
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $flow_dir/final.spef
-read_spef $flow_dir/final.spef
-
-report_stage final
-report_hold final
-report_clock_latencies final
-report_clock_skew -digits 1 > $report_dir/final.skew.rpt
+check_scan_chains $tag
+write_db $::env(ECO_OUT)

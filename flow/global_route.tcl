@@ -20,8 +20,7 @@ global_route -start_incremental
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN) \
   -max_utilization $::env(REPAIR_MAX_UTILIZATION)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -max_utilization $::env(REPAIR_MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(REPAIR_MAX_UTILIZATION) \
-  -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/11_global_route.congestion_after_repair.rpt

@@ -87,6 +87,8 @@ ROUTE_SETUP_MARGIN := 10
 # routing aims at; full-02 ended up to 17% over the 320 ps slew limit
 ROUTE_SLEW_MARGIN := 20
 HOLD_MAX_BUFFER_PCT := 30
+# Delay cells, for hold repair only
+HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # Routing
 ROUTING_ADJUSTMENT := 0.3
@@ -100,6 +102,4 @@ TYPICAL_LIBS = $(call corner_libs,TT,$(VTS))
 # Timing ECO on the routed database
 ECO_SETUP_MARGIN := 10
 ECO_HOLD_MARGIN := 10
-# The repair branch stopped in its incremental global route (GRT-0116) on the
-# first full run, so the stage writes the final views without it for now
-ECO_REPAIR := 0
+ECO_REPAIR := 1

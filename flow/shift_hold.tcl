@@ -16,8 +16,7 @@ set_parasitics_model
 estimate_parasitics -placement
 report_hold 10_shift_hold_before
 
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(REPAIR_MAX_UTILIZATION) \
-  -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 
