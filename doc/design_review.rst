@@ -170,4 +170,77 @@ by their plusargs in ``design.json``.
      - serious
      - The core's read-data and error-response registers are not reset,
        and change only when a new access is performed.
-     - bench run ``test=resets`` (core reset in each cycle of a read)
+     - bench run ``test=resets`` (core reset in each pclk cycle of a read,
+       which must return the value from before the reset or end with
+       PSLVERR)
+
+Reset cases
+-----------
+
+The specification asks for the reset cases below. Each names the runs
+that cover it and the findings above that it also checks. The four-state
+run is ``scripts/reset_x_check.sh`` on ``tb/tau_reset_x_tb.sv``, and
+``scripts/tests/bench_faults.sh`` runs every bench run from a random start
+inside ``tb/tau_macro_idle_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 58 12
+
+   * - Case
+     - Covered by
+     - Findings
+   * - core_rst_n alone in mid-traffic
+     - bench run ``test=core_reset`` (inside a candidate packet and inside
+       a tau packet), and ``test=resets`` (three times at a random point
+       under random traffic and APB reads)
+     - R7
+   * - presetn alone in mid-traffic
+     - bench run ``test=apb_reset`` (inside transfers while events flow,
+       and during word 4 of a weight row), and ``test=resets`` (three
+       times at a random point under traffic)
+     - R9
+   * - an access in the first cycle after core_rst_n ends
+     - bench run ``test=core_reset`` (a first candidate beat and an APB
+       setup phase in the first cycle, twice), and ``test=resets`` (an
+       APB setup phase in the first pclk cycle after each core reset of
+       the transfer sweep)
+     - R7, R8
+   * - an access in the first cycle after presetn ends
+     - bench run ``test=apb_reset`` (an APB setup phase in the first pclk
+       cycle after each of its five pulses), and ``test=resets``
+       (likewise after each presetn pulse of the transfer sweep)
+     - R8
+   * - both resets together at the minimum length of 80 ns
+     - bench run ``test=resets`` (exactly 80 ns at a random point under
+       traffic), the power-on reset of every bench run (80 ns and at most
+       two core_clk cycles to the release point), and the four-state
+       run (exactly 80 ns at power-up and again after an event)
+     - R6
+   * - each reset alone at 80 ns
+     - bench run ``test=resets`` (each alone three times, exactly 80 ns),
+       and the four-state run (each alone once, exactly 80 ns, with APB
+       reads and an event after it)
+     -
+   * - both resets at 80 ns from a random start state
+     - the four-state run (every register unknown at power-up), and
+       ``scripts/tests/bench_faults.sh`` (every bench run on the RTL from
+       its own random start, with the 80 ns power-on reset). Sign-off's
+       gate-level runs repeat every bench run on both netlists from three
+       random starts and from all ones, but the last whole run
+       (``full-02``) still had a 100 ns power-on reset.
+     - R6
+   * - each reset in each cycle of a transfer between clocks
+     - bench run ``test=resets`` (presetn and then core_rst_n at a random
+       point in each pclk cycle of an APB write and of an APB read, from
+       the setup phase to three cycles past the end of a plain transfer)
+     - R8, R18
+   * - both resets in test mode
+     - bench run ``test=core_reset`` (both held for more than 160 ns with
+       a tau beat waiting, and an APB read that the interface must still
+       answer)
+     -
+
+One case is not run: a reset of one domain alone from a random start. At
+power-up both resets are asserted, and with only one of them the other
+domain stays unknown, so there is no defined outcome to check.

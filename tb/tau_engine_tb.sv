@@ -1489,10 +1489,42 @@ module tau_engine_tb;
     test_mode = value;
   endtask
 
+  // A read of ID while both resets are held in test mode, driven on
+  // core_clk because the APB flops run on it there. The interface must
+  // answer, since its synchronized reset is held off, and apb_pready must
+  // stay low, since presetn forces it at the port. apb_prdata is the only
+  // output that shows the answer.
+  task automatic read_in_test_mode();
+    bit answered;
+    if (apb_prdata === ID_VALUE) error("apb_prdata already holds ID before the read in test mode");
+    apb_active = 1'b1;
+    @(negedge core_clk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_paddr = ADDR_ID;
+    apb_pwrite = 1'b0;
+    @(negedge core_clk);
+    apb_penable = 1'b1;
+    answered = 1'b0;
+    for (int wait_count = 0; wait_count < 40 && !answered; wait_count++) begin
+      @(core_tick);
+      if (apb_pready) error("apb_pready high while presetn is low in test mode");
+      answered = apb_prdata === ID_VALUE;
+    end
+    @(negedge core_clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_active = 1'b0;
+    if (!answered)
+      error($sformatf("no answer to a read with both resets held in test mode, apb_prdata %08h", apb_prdata));
+
+    // Let the handshake return to idle before the clocks change again
+    wait_cycles(20);
+  endtask
+
   // In test mode the synchronized resets are held off, so both resets
   // asserted there must leave the registers, the counters and a packet
-  // held at the output as they were. APB stays quiet while the pclk flops
-  // run on core_clk.
+  // held at the output as they were, and the APB interface still answers.
   task automatic test_mode_resets(int slot);
     logic [31:0] data;
     bit aborted;
@@ -1500,6 +1532,7 @@ module tau_engine_tb;
     send_event(slot, 0, aborted);
     for (int wait_count = 0; !tau_tvalid && wait_count < 5000; wait_count++) @(core_tick);
     if (!tau_tvalid) error("no tau beat offered before the resets in test mode");
+    reg_check(ADDR_CTRL, 32'h1, "CTRL before the resets in test mode");
 
     while (apb_lock) @(pclk_tick);
     apb_lock = 1'b1;
@@ -1509,7 +1542,9 @@ module tau_engine_tb;
     #0.1;
     core_rst_n = 1'b0;
     presetn = 1'b0;
-    #(2.0 * RESET_HOLD_NS);
+    #(RESET_HOLD_NS);
+    read_in_test_mode();
+    #(RESET_HOLD_NS);
     wait_release_point();
     core_rst_n = 1'b1;
     presetn = 1'b1;
@@ -1722,9 +1757,10 @@ module tau_engine_tb;
     int status;
     int previous;
     logic [31:0] data;
-    logic [31:0] ignored;
+    logic [31:0] returned;
     bit core;
     bit apb;
+    bit write;
     setup_case(case_name == "" ? "random2" : case_name);
 
     // Both resets together in mid-event, then an event and an access in the first cycle
@@ -1775,16 +1811,18 @@ module tau_engine_tb;
     length = apb_waits + 2;
     $display("a plain transfer spans %0d pclk edges", length);
 
-    // Each reset in each pclk cycle of a transfer, then a transfer in the
-    // first cycle after it that must complete normally. Cycle 0 ends at the
-    // setup edge and cycle k at the k-th edge after it.
+    // Each reset in each pclk cycle of a write and then of a read, followed
+    // by a transfer in the first cycle after it that must complete normally.
+    // Cycle 0 ends at the setup edge and cycle k at the k-th edge after it.
     previous = cfg_score_min;
-    for (int kind = 0; kind < 2; kind++) begin
+    for (int kind = 0; kind < 4; kind++) begin
+      apb = kind % 2 == 0;
+      write = kind < 2;
       for (int offset = 0; offset <= length + 3; offset++) begin
         int value;
         value = 100 + offset + 10 * kind;
         fork
-          apb_transfer(ADDR_SCORE_MIN, 1'b1, 32'(value), ignored, status);
+          apb_transfer(ADDR_SCORE_MIN, write, 32'(value), returned, status);
           begin
             @(apb_setup_driven);
             if (offset == 0) begin
@@ -1793,23 +1831,31 @@ module tau_engine_tb;
               repeat (offset) @(posedge pclk);
               #(random_range(100, 9800) / 1000.0);
             end
-            if (kind == 0) apb_reset_assert();
+            if (apb) apb_reset_assert();
             else core_reset_assert();
             #(RESET_HOLD_NS);
             wait_release_point();
           end
         join
-        if (kind == 0 && status != APB_ABANDONED && offset < length - 1)
+        if (apb && status != APB_ABANDONED && offset < length - 1)
           error($sformatf("transfer completed through presetn in its cycle %0d", offset));
-        if (kind == 1 && status == APB_ABANDONED)
+        if (!apb && status == APB_ABANDONED)
           error($sformatf("transfer abandoned at core reset in its cycle %0d", offset));
+
+        // A read that completes returns the value from before the reset,
+        // and one that the core never answered ends with PSLVERR and zero
+        if (!write && status == APB_OK && returned != 32'(previous))
+          error($sformatf("read of SCORE_MIN returned %0d through a reset in its cycle %0d, expected %0d",
+                          returned, offset, previous));
+        if (!write && status == APB_ERROR && returned != 32'h0)
+          error($sformatf("read ended with PSLVERR and data %08h through a reset in its cycle %0d", returned, offset));
         release_resets();
         reg_check(ADDR_ID, ID_VALUE, $sformatf("ID in the first cycle after reset in transfer cycle %0d", offset),
                   1'b0, 1'b1);
 
         // An interrupted write may or may not take effect
         reg_read(ADDR_SCORE_MIN, data);
-        if (data != 32'(value) && data != 32'(kind == 0 ? previous : SCORE_MIN_RESET))
+        if (data != 32'(apb ? previous : SCORE_MIN_RESET) && !(write && data == 32'(value)))
           error($sformatf("SCORE_MIN %0d after a reset in transfer cycle %0d", data, offset));
         previous = int'(data);
       end
@@ -1824,7 +1870,11 @@ module tau_engine_tb;
   endtask
 
   // Main sequence
+  // The design's own assertions stay off until the power-on reset has
+  // acted. From a random start the crossbar's fetch-bound check sees
+  // random grants in its pipeline and fires in the first cycles.
   initial begin : main
+    $assertoff;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("cases=%s", case_dir));
@@ -1838,10 +1888,11 @@ module tau_engine_tb;
              test_name, seed, core_period_ns, pclk_offset_ns);
     load_weight_files();
 
-    // Power-on reset of both domains
-    #100;
+    // Power-on reset of both domains at the minimum length
+    #(RESET_HOLD_NS);
     wait_release_point();
     release_resets();
+    $asserton;
     wait_cycles(4);
 
     case (test_name)

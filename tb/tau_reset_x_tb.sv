@@ -304,13 +304,17 @@ module tau_reset_x_tb;
     end
   endtask
 
-  // Both resets together, asserted between clock edges
-  task automatic reset_both();
-    core_rst_n = 1'b0;
-    presetn = 1'b0;
+  // One or both resets for exactly the minimum length, asserted between
+  // clock edges
+  task automatic reset_pulse(input bit core, input bit apb);
+    if (core) core_rst_n = 1'b0;
+    if (apb) presetn = 1'b0;
     #0.001;
-    if (cand_tready !== 1'b0 || tau_tvalid !== 1'b0) begin
+    if (core && (cand_tready !== 1'b0 || tau_tvalid !== 1'b0)) begin
       traffic_error($sformatf("cand_tready %b tau_tvalid %b at the assertion of core_rst_n", cand_tready, tau_tvalid));
+    end
+    if (apb && apb_pready !== 1'b0) begin
+      traffic_error($sformatf("apb_pready %b at the assertion of presetn", apb_pready));
     end
     #(RESET_NS - 0.001);
     core_rst_n = 1'b1;
@@ -342,12 +346,38 @@ module tau_reset_x_tb;
       traffic_error($sformatf("cand_tready %b before the second reset, expected 1", cand_tready));
     end
     #0.3;
-    reset_both();
+    reset_pulse(1'b1, 1'b1);
     $display("%0.3f ns resets released again", $realtime);
     #(SETTLE_NS);
     apb_read_expect(12'h000, ID_VALUE, "ID");
     apb_read_expect(12'h004, 32'd0, "CTRL");
     apb_read_expect(12'h014, 32'd0, "EVENT_COUNT");
+
+    // core_rst_n alone, while cand_tready is high and the APB side runs on
+    apb_write_expect(12'h004, 32'd1, "CTRL");
+    @(core_sample);
+    if (cand_tready !== 1'b1) begin
+      traffic_error($sformatf("cand_tready %b before core_rst_n alone, expected 1", cand_tready));
+    end
+    #0.3;
+    reset_pulse(1'b1, 1'b0);
+    $display("%0.3f ns core_rst_n released alone", $realtime);
+    apb_read_expect(12'h004, 32'd0, "CTRL");
+    apb_write_expect(12'h004, 32'd1, "CTRL");
+    send_event();
+    receive_packet();
+    apb_read_expect(12'h014, 32'd1, "EVENT_COUNT");
+
+    // presetn alone, which leaves the core's registers and counters
+    @(negedge pclk);
+    #2.1;
+    reset_pulse(1'b0, 1'b1);
+    $display("%0.3f ns presetn released alone", $realtime);
+    apb_read_expect(12'h004, 32'd1, "CTRL");
+    apb_read_expect(12'h014, 32'd1, "EVENT_COUNT");
+    send_event();
+    receive_packet();
+    apb_read_expect(12'h014, 32'd2, "EVENT_COUNT");
 
     if ($realtime < release_ns + RUN_NS) #(release_ns + RUN_NS - $realtime);
     report();
@@ -373,7 +403,7 @@ module tau_reset_x_tb;
         failed = 1'b1;
       end
     end
-    if (traffic_errors == 0) $display("traffic PASS APB reads, one event and a second reset without error");
+    if (traffic_errors == 0) $display("traffic PASS APB reads, three events, a second reset of both and each reset alone without error");
     else $display("traffic FAIL %0d errors", traffic_errors);
     if (failed) $display("RESET_X FAIL");
     else $display("RESET_X PASS");
