@@ -1513,7 +1513,7 @@ expected tau beats of every event, and ``--check`` confirms that the
 committed files match it.
 
 The top-level testbench ``tb/tau_engine_tb.sv`` holds both resets for
-100 ns, releases them, loads the weights of the case over APB and runs one
+80 ns (the minimum), releases them, loads the weights of the case over APB and runs one
 test, chosen by plusargs. Every tau beat is checked against the model's
 beats, packets are matched by tag in event order, and monitors check the
 stream rules, the reset behaviour of the ports and the APB wait limit.
@@ -1541,14 +1541,15 @@ stream rules, the reset behaviour of the ports and the APB wait limit.
        changes during events, and a transfer the core does not answer
    * - ``+test=core_reset +seed=7``
      - core_rst_n inside a candidate packet and a tau packet, an event and
-       an access in the first cycle after it, and both resets in test mode
+       an access in the first cycle after it, and both resets in test mode,
+       where an APB read of ID must still be answered
    * - ``+test=apb_reset +seed=8``
      - presetn inside transfers and during a weight row, with a reload and
        traffic running
    * - ``+test=resets +seed=9``
      - both resets and each alone at 80 ns from a random point, and each
-       reset in each pclk cycle of a transfer followed by a transfer in the
-       first cycle after it
+       reset in each pclk cycle of a write and of a read, followed by a
+       transfer in the first cycle after it
 
 The sign-off reads FIGURE cycles_per_event as bench_cycles_per_event,
 against the limit of 1,062. The workload run gives 768 and BENCH PASS.
@@ -1603,5 +1604,15 @@ Our own checks each have a fault script that must see them fail.
      - ``scripts/tests/own_checks_faults.sh`` (wrong aspect, upright die,
        extra cells)
 
-``make signoff`` runs all of them on the final database through
-``scripts/own_checks.sh``, beside the sign-off run.
+   * - ``tb/tau_macro_idle_tb.sv``
+     - wraps the bench and fails if a bank macro is clocked with no event in
+       flight, or a weight macro with no event in flight and APB quiet
+     - ``scripts/tests/bench_faults.sh`` plants the gather's port-1 request
+       reset value, a bank clock gate stuck open, the APB reset synchronizer
+       ignoring test mode and an early crossbar port register, and removes
+       the assertions' reset gate
+
+``make signoff`` runs the checks of the layout on the final database
+through ``scripts/own_checks.sh``, beside the sign-off run. The RTL checks
+(the four-state run, the fetch bound and the macro-idle bench with its
+planted faults) run in CI.

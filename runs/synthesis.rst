@@ -6,8 +6,8 @@ runs it (``make synth``, report ``build/flow/reports/1_synth_stat.rpt``),
 gave 70,032 cells and 12,942 um² including the 18 macros (3,741 um² by
 their Liberty area). Without the 4,926
 buffers and 8 tie cells that ABC leaves, 65,080 logic cells remain, and the
-standard cells take 9,201 um² (3,072 um² of it in 10,535 flops). The plan
-estimated 50,000 cells and about 7,000 um², so the design is about 40% over
+standard cells take 9,201 um² (3,072 um² of it in 10,535 flops). The first
+estimate was 50,000 cells and about 7,000 um², so the design is about 40% over
 the estimate in cells and 30% in area. We keep LANES = 32 and correct the
 estimate, rather than pad or cut.
 
@@ -84,4 +84,4 @@ The MAC array and the cone gather hold 70% of the cell area. The array's
 share comes from 32 lanes of registered INT8 multiplies and 24-bit
 accumulators with their weight-byte selects and activation stores (3,831
 flops). The gather merges two candidates a cycle into 8 sorted lists, which
-the plan did not cost. Both are as the specification needs them.
+the first estimate did not cost. Both are as the specification needs them.
