@@ -112,10 +112,14 @@ gds: eco
 route: detail_route
 final: gds
 
-# Hand-off views: abstract LEF, Liberty for each corner, netlist, SPEF and SDC
-views: eco
-	@$(call digest,$(ROUTE_SETTINGS)) $(STAGE) 16_views $(FLOW_DIR)/views/$(TOP).lef flow/views.tcl $(ROUTE_INPUTS) \
-	  $(FLOW_DIR)/final.odb -- bash -c 'for corner in slow fast; do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done'
+# Hand-off views (GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SDC
+# of each mode, SPEF), each read back, and the power report at TT
+views: gds
+	@$(call digest,$(ROUTE_SETTINGS)) $(STAGE) 16_views $(FLOW_DIR)/views/views.rpt flow/views.sh flow/views.tcl \
+	  scripts/check_views.sh scripts/check_views_macro.tcl scripts/check_views_netlist.tcl scripts/check_views_gds.py \
+	  scripts/power_report.sh scripts/power_report.tcl $(ROUTE_INPUTS) $(TYPICAL_LIBS) $(DESIGN_JSON) $(RTL_FILES) \
+	  tb/tau_engine_tb.sv tb/models/fakeram_32x46.sv tb/models/fakeram_256x128.sv $(wildcard tests/cases/*.hex) \
+	  $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds -- bash flow/views.sh
 
 # Everything from a clean checkout to GDS, then the sign-off run and the
 # project's own checks. Both always run; either one failing fails the target.

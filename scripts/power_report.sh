@@ -309,7 +309,9 @@ ODB=$odb SPEF=$spef THREADS=$threads ACTIVITY_SCOPE=$scope \
   openroad -no_init -no_splash -exit scripts/power_report.tcl > "$build/power.log" 2>&1
 status=$?
 grep -E '^(PASS|FAIL|INFO|POWER)' "$build/power.log"
-if [ $status -ne 0 ] || ! grep -qx 'POWER PASS' "$build/power.log"; then
+accepted='POWER PASS'
+[ "${POWER_REPORT_ONLY:-0}" = 1 ] && accepted='POWER (PASS|REPORTED)'
+if [ $status -ne 0 ] || ! grep -qxE "$accepted" "$build/power.log"; then
   grep -E '^(\[ERROR|Error)' "$build/power.log" | head -5
   echo "POWER FAIL after $((SECONDS - start)) s, log in $build/power.log"
   exit 1
