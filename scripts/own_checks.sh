@@ -34,7 +34,9 @@ check fetch_bound env BUILD_DIR="$out/fetch_bound" THREADS="$threads" bash scrip
 check slvt_share env ODB="$final" $openroad_run scripts/slvt_share.tcl
 check outline env ODB="$final" SCAN_ODB="$flow_dir/4_scan_swap.odb" $openroad_run scripts/check_outline.tcl
 check floorplan env ODB="$final" $openroad_run scripts/check_floorplan.tcl
-check idle_ratio env ODB="$final" SPEF="$flow_dir/final.spef" BUILD_DIR="$out/power" THREADS="$threads" bash scripts/power_report.sh
+# The gate-level bench that make views built is reused; it is rebuilt only when its sources differ
+check idle_ratio env ODB="$final" SPEF="$flow_dir/final.spef" BUILD_DIR="$flow_dir/views/power" THREADS="$threads" \
+  bash scripts/power_report.sh
 
 echo
 echo "$((count - ${#failures[@]})) passed, ${#failures[@]} failed${failures:+: ${failures[*]}}"
