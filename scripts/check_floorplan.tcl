@@ -180,28 +180,50 @@ proc check_macros {block} {
   return [concat $banks $weights]
 }
 
+# The keep-outs are judged on the rows that the floorplan cuts, because
+# global placement still leaves cells inside a halo until legalization puts
+# every cell on a row. A hard placement blockage may stand in for a missing row.
 proc check_keepouts {block macros} {
   set halo [expr {round([setting MACRO_HALO] * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-  set zones {}
-  foreach macro $macros {
-    set box [$macro getBBox]
-    lappend zones [list [$macro getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend blockages [$blockage getBBox]
+    }
+  }
+  set rows [$block getRows]
+  if {[llength $rows] == 0} {
+    report 0 "keep-outs" "the database has no rows"
+    return
   }
   set intruders {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-    set box [$inst getBBox]
-    foreach zone $zones {
-      lassign $zone name lx ly ux uy
-      if {[$box xMax] > $lx && [$box xMin] < $ux && [$box yMax] > $ly && [$box yMin] < $uy} {
-        lappend intruders "[$inst getName] in $name"
-        break
+  foreach macro $macros {
+    set box [$macro getBBox]
+    set zone_lx [expr {[$box xMin] - $halo}]
+    set zone_ly [expr {[$box yMin] - $halo}]
+    set zone_ux [expr {[$box xMax] + $halo}]
+    set zone_uy [expr {[$box yMax] + $halo}]
+    foreach row $rows {
+      set row_box [$row getBBox]
+      set lx [expr {max([$row_box xMin], $zone_lx)}]
+      set ly [expr {max([$row_box yMin], $zone_ly)}]
+      set ux [expr {min([$row_box xMax], $zone_ux)}]
+      set uy [expr {min([$row_box yMax], $zone_uy)}]
+      if {$lx >= $ux || $ly >= $uy} continue
+      set covered 0
+      foreach blockage $blockages {
+        if {[$blockage xMin] <= $lx && [$blockage yMin] <= $ly && [$blockage xMax] >= $ux && [$blockage yMax] >= $uy} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        lappend intruders "[$row getName] in [$macro getName]"
       }
     }
   }
   report [expr {[llength $intruders] == 0}] "keep-outs" \
-    "[llength $intruders] standard cells within [setting MACRO_HALO] um of a macro[first_few $intruders]"
+    "[llength $intruders] of [llength $rows] rows within [setting MACRO_HALO] um of a macro[first_few $intruders]"
 }
 
 proc side_of {box die} {

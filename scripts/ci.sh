@@ -1,53 +1,93 @@
 #!/usr/bin/env bash
-# Checks of every landing: model, function, own checks, flow through detailed placement, early sign-off
+# Checks of every landing: model, function, own checks, flow through global placement, early sign-off
 set -uo pipefail
 
 threads=${THREADS:-8}
 flow_dir=${FLOW_DIR:-build/flow}
-out=build/ci
+out=${OUT_DIR:-build/ci}
 mkdir -p "$out"
 failures=()
+count=0
+declare -A pids
+
+result() {
+  local name=$1 status=$2 seconds=$3
+  count=$((count + 1))
+  if [ "$status" -eq 0 ]; then
+    echo "   pass in $seconds s"
+  else
+    echo "   FAIL in $seconds s, last lines of $out/$name.log:"
+    tail -n 25 "$out/$name.log" | sed 's/^/   /'
+    failures+=("$name")
+  fi
+}
 
 step() {
   local name=$1
   shift
   echo "== $name"
   local start=$SECONDS
-  if "$@" > "$out/$name.log" 2>&1; then
-    echo "   pass in $((SECONDS - start)) s"
-  else
-    echo "   FAIL in $((SECONDS - start)) s, last lines of $out/$name.log:"
-    tail -n 25 "$out/$name.log" | sed 's/^/   /'
-    failures+=("$name")
-  fi
+  "$@" > "$out/$name.log" 2>&1
+  result "$name" $? $((SECONDS - start))
+}
+
+# A step that runs beside the following ones until finish waits for it
+begin() {
+  local name=$1
+  shift
+  echo "== $name, started beside the next steps"
+  rm -f "$out/$name.seconds"
+  (
+    start=$SECONDS
+    "$@" > "$out/$name.log" 2>&1
+    status=$?
+    echo $((SECONDS - start)) > "$out/$name.seconds"
+    exit $status
+  ) &
+  pids[$name]=$!
+}
+
+finish() {
+  local name=$1
+  echo "== $name"
+  wait "${pids[$name]}"
+  local status=$?
+  result "$name" $status "$(cat "$out/$name.seconds" 2>/dev/null || echo ?)"
 }
 
 # Model and generated cases
 step model python3 model/tau_model.py --self-test
 step cases python3 model/gen_cases.py --check
 
-# Function: the bench, mutants and coverage on the RTL
-step function signoff run signoff/tau_engine.toml --only lock,design,bench,mutants,coverage \
+# Function: the bench, mutants and coverage on the RTL, beside the flow
+begin function signoff run signoff/tau_engine.toml --only lock,design,bench,mutants,coverage \
   --out "$out/signoff_function" -j "$threads"
 
-# Own checks on the RTL
-step reset_x bash scripts/reset_x_check.sh
-step fetch_bound env BUILD_DIR="$out/fetch_bound" THREADS="$threads" bash scripts/tests/fetch_bound_faults.sh
+# The macro-idle bench on every run and its planted faults, beside the flow
+begin macro_idle env BUILD_DIR="$out/bench_faults" THREADS=2 bash scripts/tests/bench_faults.sh
 
-# Flow through global placement, scan stitching, repair and legalization.
-# The keep-outs are judged on legal positions, so the checks read the
-# detailed placement.
-step flow make place FLOW_DIR="$flow_dir" THREADS="$threads"
+# Flow through global placement and scan stitching. Synthesis and the unit
+# areas are independent, so make runs them side by side.
+step flow make -j2 scan_stitch FLOW_DIR="$flow_dir" THREADS="$threads"
 
-# Constraints and taps on the placed database, and the floorplan and scan targets
-placed=$flow_dir/8_detail_place.odb
+# Constraints and taps, then the floorplan and scan targets, on the stitched
+# global placement. The keep-outs are judged on the floorplan's rows, so no
+# legal placement is needed.
+placed=$flow_dir/6_scan_stitch.odb
 step early signoff run signoff/tau_engine.toml --early "$placed" --out "$out/signoff_early" -j "$threads"
 step floorplan env ODB="$placed" openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# Own checks on the RTL
+step reset_x env BUILD_DIR="$out/reset_x" bash scripts/reset_x_check.sh
+step fetch_bound env BUILD_DIR="$out/fetch_bound" THREADS="$threads" bash scripts/tests/fetch_bound_faults.sh
+
+finish function
+finish macro_idle
+
 echo
 if [ ${#failures[@]} -eq 0 ]; then
-  echo "8 passed, 0 failed"
+  echo "$count passed, 0 failed"
   exit 0
 fi
-echo "$((8 - ${#failures[@]})) passed, ${#failures[@]} failed: ${failures[*]}"
+echo "$((count - ${#failures[@]})) passed, ${#failures[@]} failed: ${failures[*]}"
 exit 1

@@ -156,11 +156,13 @@ plant unplaced '
 [logic_cell] setPlacementStatus NONE
 ' placed
 
-# 2,000 um2 of extra cells, past the utilization ceiling
+# Extra cells of 12% of the core area, past the ceiling from any utilization
+# above the floor
 plant utilization '
 set master [$db findMaster BUFx24_ASAP7_75t_L]
 set cell [logic_cell]
-set count [expr {int(2000.0 * $dbu * $dbu / ([$master getWidth] * [$master getHeight]))}]
+set core [$block getCoreArea]
+set count [expr {int(0.12 * [$core dx] * [$core dy] / ([$master getWidth] * [$master getHeight]))}]
 for {set index 0} {$index < $count} {incr index} {
   set extra [odb::dbInst_create $block $master extra_buffer_$index]
   $extra setLocation {*}[$cell getLocation]
@@ -181,11 +183,26 @@ $macro setOrient MY
 $macro setPlacementStatus FIRM
 ' "macro orientation"
 
-# A cell half a keep-out from a bank macro
+# A row of 20 sites starting half a keep-out east of a bank macro
 plant keepout '
 set box [[lindex [macros fakeram_32x46] 0] getBBox]
-set cell [logic_cell]
-$cell setLocation [expr {[$box xMax] + round($dbu * 0.5)}] [$box yMin]
+set site [[lindex [$block getRows] 0] getSite]
+odb::dbRow_create $block planted_row $site [expr {[$box xMax] + round($dbu * 0.5)}] [$box yMin] R0 HORIZONTAL 20 [$site getWidth]
+' keep-outs
+
+# The same row under a soft blockage, which placement may still fill
+plant soft_blockage '
+set box [[lindex [macros fakeram_32x46] 0] getBBox]
+set site [[lindex [$block getRows] 0] getSite]
+set row [odb::dbRow_create $block planted_row $site [expr {[$box xMax] + round($dbu * 0.5)}] [$box yMin] R0 HORIZONTAL 20 [$site getWidth]]
+set area [$row getBBox]
+set blockage [odb::dbBlockage_create $block [$area xMin] [$area yMin] [$area xMax] [$area yMax]]
+$blockage setSoft
+' keep-outs
+
+# No rows, so the keep-outs can't be judged
+plant no_rows '
+foreach row [$block getRows] { odb::dbRow_destroy $row }
 ' keep-outs
 
 # A candidate pin moved to the east edge on M3
