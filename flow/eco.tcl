@@ -118,6 +118,36 @@ if {!$repair} {
   exit
 }
 
+# Placed cells in the rows just above and below the given cells that overlap
+# them in x, whose pins a new neighbour's shapes can also reach
+proc stacked_cells {cells} {
+  set block [ord::get_db_block]
+  set bin [expr {5 * [$block getDbUnitsPerMicron]}]
+  set grid [dict create]
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend grid [expr {[$box xMin] / $bin}],[$box yMin] $inst
+  }
+  set found [dict create]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    foreach y [list [$box yMax] [expr {[$box yMin] - $height}]] {
+      for {set x [expr {[$box xMin] / $bin - 1}]} {$x <= [$box xMax] / $bin} {incr x} {
+        if {![dict exists $grid $x,$y]} continue
+        foreach other [dict get $grid $x,$y] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] > [$box xMin] && [$other_box xMin] < [$box xMax]} {
+            dict set found $other 1
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
 # Cells as routed
 set block [ord::get_db_block]
 set routed [dict create]
@@ -148,7 +178,7 @@ foreach inst [$block getInsts] {
   if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
   lappend changed $inst
 }
-set rerouted [concat $changed [abutting_cells $changed]]
+set rerouted [concat $changed [abutting_cells $changed] [stacked_cells $changed]]
 set nets [dict create]
 foreach inst $rerouted {
   foreach iterm [$inst getITerms] {
@@ -185,7 +215,9 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
     utl::error FLW 72 "$step: detailed routing failed: $message"
   }
-  set iterm [[ord::get_db_block] findITerm [string map {\\ {}} $pin]]
+  # The database keeps the escapes of bracketed names, as the router prints them
+  set inst [[ord::get_db_block] findInst [file dirname $pin]]
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     utl::error FLW 73 "$step: no net on $pin, which the router found no access to"
   }
