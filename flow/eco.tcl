@@ -200,7 +200,7 @@ dict for {name net} $nets {
 utl::info FLW 70 "$step: [llength $changed] cells added, moved or resized, [expr {[llength $rerouted] - [llength $changed]}] abutting them; [dict size $nets] nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/$tag.congestion.rpt
 
-# A pin that the router still finds no access to gets its net routed again
+# Pins that the router still finds no access to get their nets routed again
 # too, up to a few times
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
@@ -212,19 +212,23 @@ for {set attempt 1} {1} {incr attempt} {
   } message]
   set output [utl::teeStringEnd]
   if {!$failed} break
-  if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+  set pins [lsort -unique [regexp -all -inline -line {DRT-1231\] Pin \S+} $output]]
+  if {$attempt == 5 || [llength $pins] == 0} {
     utl::error FLW 72 "$step: detailed routing failed: $message"
   }
-  # The database keeps the escapes of bracketed names, as the router prints them
-  set inst [[ord::get_db_block] findInst [file dirname $pin]]
-  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    utl::error FLW 73 "$step: no net on $pin, which the router found no access to"
-  }
-  utl::warn FLW 74 "$step: no access to $pin, so its net is routed again"
-  set wire [[$iterm getNet] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach line $pins {
+    regexp {Pin (\S+)$} $line -> pin
+    # The database keeps the escapes of bracketed names, as the router prints them
+    set inst [[ord::get_db_block] findInst [file dirname $pin]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 73 "$step: no net on $pin, which the router found no access to"
+    }
+    utl::warn FLW 74 "$step: no access to $pin, so its net is routed again"
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
 set markers 0
