@@ -102,4 +102,8 @@ TYPICAL_LIBS = $(call corner_libs,TT,$(VTS))
 # Timing ECO on the routed database
 ECO_SETUP_MARGIN := 10
 ECO_HOLD_MARGIN := 10
-ECO_REPAIR := 1
+# The repair works on full-02's database, but on full-03's its detailed
+# route kept stopping at DRT-1231 on scan inputs in the gather that no
+# change touched (three attempts), so the stage writes the routed database
+# unrepaired until that is solved
+ECO_REPAIR := 0
