@@ -110,9 +110,12 @@ by their plusargs in ``design.json``.
      - Ingest and output columns narrowed, the weight macros moved
        outward, the array widened, and region widths set from measured
        unit areas.
-     - region table and placement picture in the run records
-       ``runs/trial-02.rst``; regions are not fenced, and the array spread
-       beyond its region, so this row stays open until a fenced run
+     - region table and placement picture in ``runs/trial-02.rst``; a
+       placement trial with the array's registers in an inclusive region
+       came out identical to the unfenced run, and a grouped region is a
+       hard boundary in this placer (``runs/full-03.rst``). Regions stay
+       unfenced and the array spreads along the south edge, so this row
+       stays open
    * - R12
      - At 28 lanes the per-seed schedule takes about 1,090 cycles per event
        with fill and drain, over the interval.
