@@ -75,3 +75,12 @@ and macros (3,898.5 um² of macros come on top).
      - 0 (router); patches lost in the final database
      - 10,614
      - ``full-02.rst``
+   * - full-03
+     - GDS and whole sign-off
+     - +3.2
+     - 0
+     - -86.0 (shift), +2.1 (func)
+     - 0
+     - 0 (router), routing, drc and lvs clean
+     - 10,576
+     - ``full-03.rst``

@@ -1,19 +1,19 @@
 name,figure,value
 tau_engine,bench_cycles_per_event,768
-tau_engine,bench_full_end_ns,147125
-tau_engine,bench_full_start_ns,136132
-tau_engine,bench_idle_end_ns,152665
-tau_engine,bench_idle_start_ns,147465
-tau_engine,cell_area_um2,10614
+tau_engine,bench_full_end_ns,147105
+tau_engine,bench_full_start_ns,136112
+tau_engine,bench_idle_end_ns,152645
+tau_engine,bench_idle_start_ns,147445
+tau_engine,cell_area_um2,10575.9
 tau_engine,core_area_um2,25685.7
 tau_engine,die_area_um2,27119.2
 tau_engine,excepted_endpoints,288
 tau_engine,exceptions,16
-tau_engine,hold_slack_ns,-0.072395
+tau_engine,hold_slack_ns,-0.086048
 tau_engine,max_delays_ns,10.941
 tau_engine,period_ns,0.941
-tau_engine,power_mw,50.2278
-tau_engine,setup_slack_ns,-0.015443
+tau_engine,power_mw,50.128
+tau_engine,setup_slack_ns,0.003233
 tau_engine,synth_cells,69581
 tau_engine,timed_endpoints,45204
-tau_engine,wire_length_um,519633
+tau_engine,wire_length_um,518159
