@@ -34,32 +34,36 @@ macros 3,898.5 um², which at 54% starting utilization gives a 3:2 die of
 
 ## Targets
 
+Figures come from run `full-03`, built by `make signoff` at commit
+`6d3564b` from an empty flow folder (the stages up to fill were kept by
+their digests across the ECO attempts described in its record).
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained rate | one event per 1,062 cycles | 768 cycles per event back to back (bench), 776 steady state by the model of the schedule | bench `test=workload` |
 | Fetch bound | 4 cycles or fewer from any bank | 4 cycles on every bank | `tb/tau_fetch_bound_tb.sv` |
 | Placed setup at SS with scan, gates, 5% OCV, 30 ps | WNS no worse than -47 ps (trial goal) | met, worst slack +14.1 ps | `trial-04` |
-| Routed setup, func, SS TT FF | no negative slack | met, +3.2 ps at SS (TNS 0) | `full-03` (commit in the runs table), sign-off |
-| Routed hold, func, SS TT FF | no negative slack | met, worst +2.1 ps at FF | `full-03` (commit in the runs table), sign-off |
-| Routed hold, shift, SS TT FF | no negative slack | -86.0, -64.7, -52.5 ps on 35, 35, 51 endpoints (missed) | `full-03` (commit in the runs table), sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew over 320 ps on 22 to 25 pins, worst 339.5 ps at FF (missed); capacitance met | `full-03` (commit in the runs table), sign-off |
-| Clock slew at TT | at most 60 ps | 43.4 ps | `full-03` (commit in the runs table), sign-off |
-| Clock skew, insertion delay (SS) | reported | 123.8 ps, 357 ps | `full-03` (commit in the runs table), sign-off |
-| Port skew | within 5% of the period (47 ps) | 26.1 ps | `full-03` (commit in the runs table), sign-off |
+| Routed setup, func, SS TT FF | no negative slack | met, +3.2 ps at SS (TNS 0) | `full-03`, sign-off |
+| Routed hold, func, SS TT FF | no negative slack | met, worst +2.1 ps at FF | `full-03`, sign-off |
+| Routed hold, shift, SS TT FF | no negative slack | -86.0, -64.7, -52.5 ps on 35, 35, 51 endpoints (missed) | `full-03`, sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew over 320 ps on 22 to 25 pins, worst 339.5 ps at FF (missed); capacitance met | `full-03`, sign-off |
+| Clock slew at TT | at most 60 ps | 43.4 ps | `full-03`, sign-off |
+| Clock skew, insertion delay (SS) | reported | 123.8 ps, 357 ps | `full-03`, sign-off |
+| Port skew | within 5% of the period (47 ps) | 26.1 ps | `full-03`, sign-off |
 | Hold cells | reported | 3,617, all but one HB delay cells (5,633 BUFx2 in `full-02`) | `full-03` |
-| Routing, DRC, LVS | clean | clean (every item passes; the run failed them only on `full-02`'s stale pending rows, now removed) | `full-03` (commit in the runs table), sign-off |
-| Equivalence | final netlist equal to synthesis and RTL | passed (274 of 33,289 RTL points by 20,000 random cycles) | `full-03` (commit in the runs table), sign-off |
-| Gate-level bench | the bench passes on the netlists | passed | `full-03` (commit in the runs table), sign-off |
-| Static IR drop | at most 3% per rail | 1.69% (11.8 mV) | `full-03` (commit in the runs table), sign-off |
-| Power at TT | reported | 50.1 mW, the macros at full-rate estimates | `full-03` (commit in the runs table), sign-off |
-| Die area | at most 27,120 um² | 27,119 um² (201.69 x 134.46 um) | `full-03` (commit in the runs table), sign-off |
+| Routing, DRC, LVS | clean | clean (every item passes; the run failed them only on `full-02`'s stale pending rows, now removed) | `full-03`, sign-off |
+| Equivalence | final netlist equal to synthesis and RTL | passed (274 of 33,289 RTL points by 20,000 random cycles) | `full-03`, sign-off |
+| Gate-level bench | the bench passes on the netlists | passed | `full-03`, sign-off |
+| Static IR drop | at most 3% per rail | 1.69% (11.8 mV) | `full-03`, sign-off |
+| Power at TT | reported | 50.1 mW, the macros at full-rate estimates | `full-03`, sign-off |
+| Die area | at most 27,120 um² | 27,119 um² (201.69 x 134.46 um) | `full-03`, sign-off |
 | Cells and utilization | reported | 72,789 standard cells, 10,576 um², 56.4% | `full-03` |
 | SLVT share | at most 32% of cells | 2.8% | `full-03`, own script |
 | Scan chains | 8 chains within 10%, each shifts | 1,330 and 1,331 flops, all 8 shift in the gate-level run | `full-03`, own script |
 | Outline and starting utilization | 3:2, 54% | 201.69 x 134.46 um die, 54.0% | `full-03`, own script |
 | Idle power | at most 15% of full load (standard cells, TT) | 12.0% (1.84 mW against 15.30 mW) | `full-03`, `make views` |
-| Mutants | 85% of 30, 70% of 20 in control | passed, 28 of 30 and 19 of 20 (see below) | `full-03` (commit in the runs table), sign-off |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | `full-03` (commit in the runs table), sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | passed, 28 of 30 and 19 of 20 (see below) | `full-03`, sign-off |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | `full-03`, sign-off |
 
 The design is flat, so it has one level and sign-off's timing is its flat
 timing; no flat-timing script of our own is needed. The SDC sets no
