@@ -4,7 +4,8 @@
 #   shift    repair hold in the scan shift mode on ECO_SPEF
 #   final    write the final database, netlist and DEF, then extract them
 #   report   report a mode on the final database and its SPEF
-# A repair step routes again only the nets of changed cells, and writes ECO_OUT.
+# A repair step routes again the nets of changed cells, or every net after a
+# larger repair, and writes ECO_OUT.
 # Extraction drops the router's patches from the database in memory, so no
 # session that extracts writes a database after it.
 source flow/common.tcl
@@ -155,7 +156,7 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# The guides of the routed nets are restored, so only changed nets are routed again
+# Global routing keeps the guides of the nets that no change touches
 remove_fillers
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
 global_route -start_incremental
@@ -165,44 +166,84 @@ if {$step eq "func"} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(REPAIR_MAX_UTILIZATION)
 }
 repair_hold $::env(ECO_HOLD_MARGIN)
+
+# Cells that the repair left as routed are locked while the new and resized
+# ones are legalised, so that only those move
+proc same_as_routed {inst} {
+  upvar routed routed
+  set name [$inst getName]
+  return [expr {[dict exists $routed $name] &&
+    [dict get $routed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [same_as_routed $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# Wires of every net on a changed cell go, so that the router connects the
-# new pins. So do those of the cells that abut a changed cell in its row,
-# whose pin access the new neighbour can block (DRT-1231 on a net that was
-# never touched).
 set changed {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-  lappend changed $inst
+  if {![same_as_routed $inst]} {
+    lappend changed $inst
+  }
 }
-set rerouted [concat $changed [abutting_cells $changed] [stacked_cells $changed]]
-set nets [dict create]
-foreach inst $rerouted {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
+
+# Destroys the wires of the given nets, or of every signal net
+proc destroy_wires {nets} {
+  if {$nets eq "all"} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
     }
   }
-}
-foreach net $tap_nets {
-  dict set nets [$net getName] $net
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
+  return [llength $nets]
 }
-utl::info FLW 70 "$step: [llength $changed] cells added, moved or resized, [expr {[llength $rerouted] - [llength $changed]}] abutting them; [dict size $nets] nets to route again"
+
+# A small repair routes the nets of the changed cells again, with those of
+# the cells that abut them in their row and of the cells in the rows just
+# above and below, whose pin access a new neighbour can block. The guides of
+# the other nets are kept.
+set incremental [expr {[llength $changed] <= $::env(ECO_INCREMENTAL_CELLS)}]
+set nets [dict create]
+if {$incremental} {
+  set rerouted [concat $changed [abutting_cells $changed] [stacked_cells $changed]]
+  foreach inst $rerouted {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net $tap_nets {
+    dict set nets [$net getName] $net
+  }
+  destroy_wires [dict values $nets]
+  utl::info FLW 70 "$step: [llength $changed] cells added, moved or resized, [expr {[llength $rerouted] - [llength $changed]}] next to them; [dict size $nets] nets to route again"
+}
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/$tag.congestion.rpt
 
-# Pins that the router still finds no access to get their nets routed again
-# too, up to a few times
-for {set attempt 1} {1} {incr attempt} {
+# A larger repair, or an incremental route that finds a pin without access,
+# routes every signal net again from the guides
+if {!$incremental} {
+  utl::info FLW 70 "$step: [llength $changed] cells added, moved or resized; [destroy_wires all] nets to route again"
+}
+while {1} {
   utl::teeStringBegin
   set failed [catch {
     detailed_route \
@@ -213,23 +254,11 @@ for {set attempt 1} {1} {incr attempt} {
   set output [utl::teeStringEnd]
   if {!$failed} break
   set pins [lsort -unique [regexp -all -inline -line {DRT-1231\] Pin \S+} $output]]
-  if {$attempt == 5 || [llength $pins] == 0} {
+  if {!$incremental || [llength $pins] == 0} {
     utl::error FLW 72 "$step: detailed routing failed: $message"
   }
-  foreach line $pins {
-    regexp {Pin (\S+)$} $line -> pin
-    # The database keeps the escapes of bracketed names, as the router prints them
-    set inst [[ord::get_db_block] findInst [file dirname $pin]]
-    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      utl::error FLW 73 "$step: no net on $pin, which the router found no access to"
-    }
-    utl::warn FLW 74 "$step: no access to $pin, so its net is routed again"
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
+  set incremental 0
+  utl::warn FLW 74 "$step: the incremental route found no access to [llength $pins] pins ([join $pins {, }]); [destroy_wires all] nets to route again"
 }
 set markers 0
 if {[file exists $report_dir/$tag.drc.rpt]} {

@@ -102,8 +102,10 @@ TYPICAL_LIBS = $(call corner_libs,TT,$(VTS))
 # Timing ECO on the routed database
 ECO_SETUP_MARGIN := 10
 ECO_HOLD_MARGIN := 10
-# The repair works on full-02's database, but on full-03's its detailed
-# route kept stopping at DRT-1231 on scan inputs in the gather that no
-# change touched (three attempts), so the stage writes the routed database
-# unrepaired until that is solved
-ECO_REPAIR := 0
+ECO_REPAIR := 1
+# A repair that changes at most this many cells routes only their nets (and
+# their neighbours') again. More, and every signal wire is routed again from
+# the guides: on full-03, 796 changed cells routed incrementally stopped at
+# DRT-1231 on pins of untouched nets in each of three attempts. An
+# incremental route that stops so falls back to the full one.
+ECO_INCREMENTAL_CELLS := 100
