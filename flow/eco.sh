@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Timing ECO stage: functional repair, then shift-mode hold repair, each on
-# parasitics extracted in a session of its own, then the final views
+# parasitics extracted in a session of its own, then the final views. Between
+# them, the functional timing of the repaired database is reported and its
+# setup-critical nets are listed for the shift step to leave alone.
 set -euo pipefail
 
 dir=$FLOW_DIR
@@ -19,6 +21,8 @@ if cmp -s "$dir/13_finish.odb" "$dir/14_eco_func.odb"; then
 else
   eco ECO_STEP=extract ECO_IN=$dir/14_eco_func.odb ECO_SPEF=$dir/14_eco_shift.spef
 fi
-eco ECO_STEP=shift ECO_MODE=shift ECO_IN=$dir/14_eco_func.odb ECO_SPEF=$dir/14_eco_shift.spef ECO_OUT=$dir/14_eco_shift.odb
+eco ECO_STEP=guard ECO_IN=$dir/14_eco_func.odb ECO_SPEF=$dir/14_eco_shift.spef ECO_GUARD=$dir/14_eco_guard_nets.txt
+eco ECO_STEP=shift ECO_MODE=shift ECO_IN=$dir/14_eco_func.odb ECO_SPEF=$dir/14_eco_shift.spef ECO_OUT=$dir/14_eco_shift.odb \
+  ECO_GUARD=$dir/14_eco_guard_nets.txt
 eco ECO_STEP=final ECO_IN=$dir/14_eco_shift.odb
 eco ECO_STEP=report ECO_MODE=shift ECO_IN=$dir/final.odb ECO_SPEF=$dir/final.spef

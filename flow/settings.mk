@@ -109,3 +109,7 @@ ECO_REPAIR := 1
 # DRT-1231 on pins of untouched nets in each of three attempts. An
 # incremental route that stops so falls back to the full one.
 ECO_INCREMENTAL_CELLS := 100
+# Shift-mode hold repair leaves alone the nets with less functional setup
+# slack than this (ps): the 10 ps setup margin and an HB4 delay cell, which
+# adds up to 76 ps at SS
+ECO_SHIFT_GUARD := 90
