@@ -10,9 +10,9 @@ macros. Its ports, registers and resets are specified in the Inkberry-TAU
 interface, and its function and timing in the Inkberry-TAU engine plan.
 
 These notes are for the chip team that places the block. The layout figures
-come from run ``full-02``, the latest run through GDS and sign-off, which is
-not signed off (see Known limits). Each table names the run that made its
-figures, so that they can be replaced from the final run.
+come from run ``full-04``, the latest run through GDS and sign-off (see
+Known limits for its standing), unless a table names another run. The
+floorplan and pins are the same in every run since ``full-02``.
 
 Abstract and pins
 -----------------
@@ -30,23 +30,23 @@ route around it.
      - Run
    * - die (abstract size)
      - 201.69 x 134.46 um, 27,119 um²
-     - ``full-02``
+     - ``full-04``
    * - core
      - 197.37 x 130.14 um, 2.16 um inside the die edge
-     - ``full-02``
+     - ``full-04``
    * - signal pins
      - 237, on M4, M5 and M6
-     - ``full-02``
+     - ``full-04``
    * - power pins
      - VDD and VSS straps on M9 over the full height, with M8 ends on the
        west and east edges
-     - ``full-02``
+     - ``full-04``
 
 Candidates enter on the west edge, taus leave on the east edge, and APB,
 clocks, resets and scan sit on the south edge. The north edge has no signal
 pins.
 Positions below are measured from the die's south-west corner in the final
-DEF of ``full-02``.
+DEF of ``full-02``; the floorplan and pins have not changed since.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +163,7 @@ the block's output timing from the Liberty views.
 
 The inside figures are the period less the outside budget and the 30 ps
 setup uncertainty. Port skew, the spread of clock arrival at the port
-registers, is 30 ps in ``full-02``.
+registers, is 30.0 ps at SS in ``full-04``.
 
 Clocks
 ------
@@ -178,16 +178,16 @@ Clocks
    * - core_clk
      - 941 ps (1.0625 GHz), 10 ns in scan shift
      - the core and both streams
-     - 378 to the registers, 344 to the macros (``full-02``)
+     - 381 to the registers, 349 to the macros (``full-04``)
    * - pclk
      - 10 ns (100 MHz)
      - the APB interface, through ``tau_clock_mux``
-     - 191 (``full-02``)
+     - 191 (``full-04``)
 
 The two clocks are asynchronous and need no phase relation. Only the APB
 handshake and the resets cross between them, through two-flop
-synchronizers. Register arrivals of core_clk spread from 316 to 453 ps at
-SS in ``full-02``, and sign-off reports a clock skew of 126 ps. The chip's
+synchronizers. Register arrivals of core_clk spread from 323 to 457 ps at
+SS in ``full-04``, and sign-off reports a clock skew of 124.1 ps. The chip's
 tree should treat the core_clk and pclk pins as sinks with the insertion
 delays above. In scan shift ``tau_clock_mux`` puts the
 APB interface on core_clk, and pclk is not used.
@@ -336,17 +336,17 @@ drop to those pins adds to it. The chip's budget must allow for both.
      - Mean drop
      - Run
    * - VDD
-     - 50.2 mW
-     - 71.8 mA
+     - 50.1 mW
+     - 71.6 mA
      - 11.3 mV (1.62%)
-     - 1.1 mV
-     - ``full-02``, sign-off
+     - 1.1 mV (``full-02``)
+     - ``full-04``, sign-off
    * - VSS
-     - 50.2 mW
-     - 71.8 mA
+     - 50.1 mW
+     - 71.6 mA
      - 11.8 mV (1.69%)
-     - 1.0 mV
-     - ``full-02``, sign-off
+     - 1.0 mV (``full-02``)
+     - ``full-04``, sign-off
 
 The target is at most 3% per rail inside the block. The drop analysis
 counts 1.2 mW for each bank macro and 4.5 mW for each weight macro at full
@@ -369,17 +369,17 @@ only for an access.
      - Idle (mW)
      - Run
    * - standard cells
-     - 15.40
+     - 15.30
      - 1.84 (12.0%)
-     - ``full-02``, own power report
+     - ``full-04``, own power report
    * - macros, Liberty only (estimate)
      - 6.36
      - 2.32
-     - ``full-02``, own power report
+     - ``full-04``, own power report
    * - whole block, macros at the full-rate allowance (estimate)
-     - 50.2, of which 34.8 macros
+     - 50.1, of which 34.8 macros
      - not run
-     - ``full-02``, sign-off
+     - ``full-04``, sign-off
 
 Both runs are at TT with the activity of the testbench's workload run on
 the netlist of the final database. Full load is 12 events at one per 1,062
@@ -453,6 +453,13 @@ opens every clock gate, so the macros are clocked with enables taken from
 shifting flops and lose their contents. After a scan test the block needs
 both resets and a full weight load.
 
+The hand-off shift SDC holds scan_enable at 1 on the port, as the mode is
+defined. OpenSTA passes no clock edge through a clock gate (ICG) whose SE
+pin is held at 1, so a chip-level OpenSTA run of that SDC leaves the flops
+behind the 82 clock gates untimed in shift mode. The block's own flow holds
+the scan flops' SE pins at 1 instead, which times every flop; a chip team on
+OpenSTA should do the same for the shift mode.
+
 Figures that rest on estimates
 ------------------------------
 
@@ -473,22 +480,17 @@ paths' full-load power, so the idle ratio errs high.
 Known limits
 ------------
 
-The block is not signed off. ``full-02`` gave SIGNOFF FAIL, and the misses
-below are listed with their figures in ``signoff/pending``:
+``full-04`` passes every item of every sign-off check: functional setup
++9.1 ps at SS, hold +7.1 ps at FF in the functional and the shift mode, no
+slew or capacitance miss, and routing, DRC and LVS clean. Its database is
+``full-03``'s routed database after the ECO stage; ``full-05``, a rebuild
+from an empty flow folder with later script changes, has not finished, and
+the README gives the block's standing.
 
-- setup misses by 15.4 ps at SS on 6 endpoints (lane results of one lane of
-  the MAC array),
-- hold in scan shift misses by up to 72.4 ps at SS on 62 endpoints, from
-  scan_in into the scan inputs of the pclk flops, so shifting at SS is not
-  yet safe,
-- 54 to 105 pins exceed the 320 ps slew limit, worst 373 ps at FF,
-- the final database lost the router's patches, which fails routing, DRC
-  and LVS. The same layout written from the filled database passes all
-  three.
-
-DRC ran the kit's deck on 59 of the die's 294 windows, and LVS traced
-metal and vias only, because the kit has no LVS deck. The macros are black
-boxes in both. The hand-off views were not built from ``full-02``.
+DRC ran the kit's deck, and LVS traced metal and vias only, because the kit
+has no LVS deck. The macros are black boxes in both. The fakeram views are
+abstract, typical-only models, so every figure that rests on them is an
+estimate (above).
 
 Hand-off views
 --------------
@@ -499,7 +501,7 @@ netlist with the stitched chains, the SPEF and the SDC of each mode to
 ``build/flow/views``. The README lists the views with their corners. Each
 Liberty view is written in a session with only its own corner loaded, since
 with both loaded the fast view would take the slow clock-to-output delays
-and hide hold misses at the chip level. The views are written with the
-functional SDC, whose driving cell on every input adds the drive of a BUFx4
-to each input arc (about 25 ps), so the chip's own drivers should be timed
-from the pins.
+and hide hold misses at the chip level. The Liberty views are written from
+a copy of the functional SDC without its driving cells and derates, since
+the model writer would otherwise count a BUFx4's drive into every arc
+(about 25 ps) and the chip's own drivers and derates would come on top.

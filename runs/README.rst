@@ -84,3 +84,12 @@ and macros (3,898.5 um² of macros come on top).
      - 0 (router), routing, drc and lvs clean
      - 10,576
      - ``full-03.rst``
+   * - full-04
+     - ECO on full-03's database, GDS and whole sign-off
+     - +9.1
+     - 0
+     - +7.1 (both modes, FF)
+     - 0
+     - 0 (router and deck), routing, drc and lvs clean
+     - 10,632
+     - ``full-04.rst``

@@ -8,21 +8,20 @@ packet of tau candidates per event. It is built flat on ASAP7 at 1.0625 GHz
 (core_clk 941 ps) with 16 candidate bank macros and 2 weight macros, from
 hand-written SystemVerilog through our own Yosys and OpenROAD scripts.
 
-![Routed layout of full-03 with the unit legend](runs/full-03_layout.png)
+![Routed layout of full-04 with the unit legend](runs/full-04_layout.png)
 
-The routed block of run `full-03`, 201.7 by 134.5 um. Every standard cell is
+The routed block of run `full-04`, 201.7 by 134.5 um. Every standard cell is
 coloured by its unit (by name, clock gate or the registers its logic feeds),
 with the area shares in the legend; the macros are grey.
 
-**Status: not signed off.** The latest whole run, `full-03`, gives SIGNOFF
-FAIL on two checks, with functional setup and hold met at every corner and
-routing, DRC and LVS clean. Shift-mode hold misses by 86 ps at SS on 35
-endpoints into the pclk flops, and 22 to 25 pins exceed the 320 ps slew
-limit by up to 19.5 ps. Both would be repaired by the ECO stage on the
-routed database, which works on `full-02`'s database but whose detailed
-route stopped at DRT-1231 on `full-03`'s, so it is switched off
-(`ECO_REPAIR`). The causes, fixes and attempts are in `runs/full-03.rst`,
-and the open items with their figures in `signoff/pending`.
+**Status: not yet signed off by a whole run.** Run `full-04` (full-03's
+routed database through the ECO stage, then GDS, views and sign-off) passes
+every item of every sign-off check: functional setup +9.1 ps at SS, hold
++7.1 ps at FF in both modes, no slew or capacitance miss, routing, DRC and
+LVS clean, and the own checks pass 7 of 7. Its first whole sign-off run
+gave SIGNOFF FAIL only because `signoff/pending` still held two rows for
+misses that no longer occur; the rows are removed. The record is
+`runs/full-04.rst`.
 
 **RTL freeze.** The RTL is frozen at the commit that declares it in this
 README. The last change (per-lane load controls on the lane group's gated
@@ -34,36 +33,37 @@ macros 3,898.5 um², which at 54% starting utilization gives a 3:2 die of
 
 ## Targets
 
-Figures come from run `full-03`, built by `make signoff` at commit
-`6d3564b` from an empty flow folder (the stages up to fill were kept by
-their digests across the ECO attempts described in its record).
+Figures come from run `full-04`, built by `make signoff
+FLOW_DIR=build/full03/flow THREADS=8` at commit `ce365ee`: the stages up
+to fill were kept by their digests from run `full-03` (same scripts and
+settings), and the ECO, GDS, views and sign-off ran anew.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained rate | one event per 1,062 cycles | 768 cycles per event back to back (bench), 776 steady state by the model of the schedule | bench `test=workload` |
 | Fetch bound | 4 cycles or fewer from any bank | 4 cycles on every bank | `tb/tau_fetch_bound_tb.sv` |
 | Placed setup at SS with scan, gates, 5% OCV, 30 ps | WNS no worse than -47 ps (trial goal) | met, worst slack +14.1 ps | `trial-04` |
-| Routed setup, func, SS TT FF | no negative slack | met, +3.2 ps at SS (TNS 0) | `full-03`, sign-off |
-| Routed hold, func, SS TT FF | no negative slack | met, worst +2.1 ps at FF | `full-03`, sign-off |
-| Routed hold, shift, SS TT FF | no negative slack | -86.0, -64.7, -52.5 ps on 35, 35, 51 endpoints (missed) | `full-03`, sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew over 320 ps on 22 to 25 pins, worst 339.5 ps at FF (missed); capacitance met | `full-03`, sign-off |
-| Clock slew at TT | at most 60 ps | 43.4 ps | `full-03`, sign-off |
-| Clock skew, insertion delay (SS) | reported | 123.8 ps, 357 ps | `full-03`, sign-off |
-| Port skew | within 5% of the period (47 ps) | 26.1 ps | `full-03`, sign-off |
-| Hold cells | reported | 3,617, all but one HB delay cells (5,633 BUFx2 in `full-02`) | `full-03` |
-| Routing, DRC, LVS | clean | clean (every item passes; the run failed them only on `full-02`'s stale pending rows, now removed) | `full-03`, sign-off |
-| Equivalence | final netlist equal to synthesis and RTL | passed (274 of 33,289 RTL points by 20,000 random cycles) | `full-03`, sign-off |
-| Gate-level bench | the bench passes on the netlists | passed | `full-03`, sign-off |
-| Static IR drop | at most 3% per rail | 1.69% (11.8 mV) | `full-03`, sign-off |
-| Power at TT | reported | 50.1 mW, the macros at full-rate estimates | `full-03`, sign-off |
-| Die area | at most 27,120 um² | 27,119 um² (201.69 x 134.46 um) | `full-03`, sign-off |
-| Cells and utilization | reported | 72,789 standard cells, 10,576 um², 56.4% | `full-03` |
-| SLVT share | at most 32% of cells | 2.8% | `full-03`, own script |
-| Scan chains | 8 chains within 10%, each shifts | 1,330 and 1,331 flops, all 8 shift in the gate-level run | `full-03`, own script |
-| Outline and starting utilization | 3:2, 54% | 201.69 x 134.46 um die, 54.0% | `full-03`, own script |
-| Idle power | at most 15% of full load (standard cells, TT) | 12.0% (1.84 mW against 15.30 mW) | `full-03`, `make views` |
-| Mutants | 85% of 30, 70% of 20 in control | passed, 28 of 30 and 19 of 20 (see below) | `full-03`, sign-off |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | `full-03`, sign-off |
+| Routed setup, func, SS TT FF | no negative slack | met, +9.1 ps at SS (TNS 0), +159.3 TT, +217.2 FF | `full-04`, sign-off |
+| Routed hold, func, SS TT FF | no negative slack | met, +14.8, +15.8, +7.1 ps | `full-04`, sign-off |
+| Routed hold, shift, SS TT FF | no negative slack | met, +14.8, +15.8, +7.1 ps | `full-04`, sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | met, worst slew 266.6 ps at FF (limit 320), capacitance 16.6 of 23.0 fF | `full-04`, sign-off |
+| Clock slew at TT | at most 60 ps | 44.2 ps | `full-04`, sign-off |
+| Clock skew, insertion delay (SS) | reported | 124.1 ps, 355 ps | `full-04`, sign-off |
+| Port skew | within 5% of the period (47 ps) | 30.0 ps | `full-04`, sign-off |
+| Hold cells | reported | 4,157, all but one HB delay cells (3,617 before the ECO) | `full-04` |
+| Routing, DRC, LVS | clean | clean: 0 router violations, 0 DRC markers of 258 rules, LVS 7 of 7 | `full-04`, sign-off |
+| Equivalence | final netlist equal to synthesis and RTL | passed: 101 outputs, 10,662 registers and 1,142 macro inputs proved equal to the synthesised netlist | `full-04`, sign-off |
+| Gate-level bench | the bench passes on the netlists | passed | `full-04`, sign-off |
+| Static IR drop | at most 3% per rail | 1.62% VDD, 1.69% VSS (11.8 mV) | `full-04`, sign-off |
+| Power at TT | reported | 50.1 mW, 34.8 mW of it the macros' full-rate estimates | `full-04`, sign-off |
+| Die area | at most 27,120 um² | 27,119 um² (201.69 x 134.46 um) | `full-04`, sign-off |
+| Cells and utilization | reported | 73,334 standard cells, 10,632 um², 56.6% | `full-04` |
+| SLVT share | at most 32% of cells | 2.8% | `full-04`, own script |
+| Scan chains | 8 chains within 10%, each shifts | 1,330 and 1,331 flops, all 8 shift in the gate-level run | `full-04`, own script |
+| Outline and starting utilization | 3:2, 54% | 201.69 x 134.46 um die, 54.0% | `full-04`, own script |
+| Idle power | at most 15% of full load (standard cells, TT) | 12.0% (1.84 mW against 15.30 mW) | `full-04`, `make views` |
+| Mutants | 85% of 30, 70% of 20 in control | passed, 28 of 30 and 19 of 20 (see below) | `full-04`, sign-off |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | `full-04`, sign-off |
 
 The design is flat, so it has one level and sign-off's timing is its flat
 timing; no flat-timing script of our own is needed. The SDC sets no
@@ -72,26 +72,32 @@ needed either; sign-off's clock check reads the clock-pin slew.
 
 ## Open items and known weaknesses
 
-- Shift-mode hold (-86.0 ps at SS on 35 endpoints) and slew (22 to 25
-  pins, up to 339.5 ps) miss in `full-03`, listed in `signoff/pending`.
-  Both wait for the ECO stage's repair on the routed database
-  (`ECO_REPAIR`), which cleared slew and functional setup on `full-02`'s
-  database but whose detailed route stopped at DRT-1231 on `full-03`'s in
-  three attempts. The next attempt is to route every net again from the
-  guides after the repair (`runs/full-03.rst`).
-- The placement-stage shift-hold stage and the views' check of the shift SDC
-  read the shift SDC as written, so OpenSTA passes no clock through the
-  gated branches there and they see only the free-running and APB flops.
-  The ECO's shift sessions hold the scan flops' SE pins instead and agree
-  with sign-off within 1 ps.
-- The clock tree keeps a 12-deep delay chain on the free-running branch and
-  delay buffers on the trunk (123.8 ps skew), ten tree cells serve no clock
-  pin, and the SRAM clock pins lead the registers by about 30 ps, not the
-  60 ps aimed at; at that lead only 3 hold buffers sit on paths into the
-  macros.
+- `full-04` is the ECO on `full-03`'s database, not a rebuild from an
+  empty flow folder; `full-05` is that rebuild, with the script changes
+  below, and has not finished.
+- Since `full-04`: the placement-stage shift-hold stage holds the scan
+  flops' SE pins as the ECO does (OpenSTA passes no clock through a clock
+  gate whose SE is held at 1), so it now times the gated flops; scan
+  stitching removes the scan_out tie cells that drove nothing (eight in
+  `full-04`); and the ten clock buffers left without load by moving the
+  SRAM gates up the tree are removed. On `full-05` the shift-hold stage's
+  864 delay cells cost 93 ps of functional setup at global route, which
+  the global-route repair took back (+9.9 ps); that stage has no guard
+  like the ECO's yet.
+- The views' own check of the shift SDC compares the written SDC with the
+  block in that mode, both timed by OpenSTA with scan_enable held on the
+  port, so without the gated flops.
+- The clock tree: the builder makes a tree for each clock gate's net and
+  balances them coarsely against the free-running registers, which gives
+  124.1 ps of skew; the SRAM clock pins lead the registers by about 30 ps,
+  not the 60 ps aimed at, and at that lead only 3 hold cells sit on paths
+  into the macros.
 - Regions are not fenced (review finding R11): an inclusive region was
   ignored by the placer, and its grouped regions are hard boundaries that
   keep other cells out.
+- The ECO routes every signal net again after a repair of more than 100
+  cells (44 minutes a step at 8 threads): its incremental route stopped at
+  DRT-1231 on `full-03`.
 
 - Mutants: 28 of 30 caught over all modules and 19 of 20 in control logic.
   `~test_mode` stuck at 1 in the APB-side reset synchronizer is caught by
@@ -122,8 +128,8 @@ needed either; sign-off's clock check reads the clock-pin slew.
   typical-only fakeram views and are estimates. The Liberty models of the
   block carry one (late) clock-to-output table and no OCV derate, and there
   is a timing model of the functional mode only.
-- Eight tie-low cells drive nothing (`_124096_` to `_124103_`); they come
-  from synthesis and were not removed.
+- In `full-04`, eight tie-low cells drive nothing (`_124096_` to
+  `_124103_`), left by scan stitching; the scripts remove them since.
 
 ## Layout of the repository
 
@@ -159,9 +165,12 @@ off.
     signoff run signoff/tau_engine.toml --only design,bench
 
 Each flow stage keeps a digest of its inputs' content and reruns only when
-that changes, so `build/` can be a link to a cache folder. A clean `make signoff` took about three and a half hours at 8 threads
-in `full-03` on a shared machine: detailed routing 55 minutes, the views
-13 minutes and the sign-off run 35.
+that changes, so `build/` can be a link to a cache folder. A clean `make
+signoff` takes about four and a half hours at 8 threads on a shared
+machine: in `full-03` the stages through fill took 1 h 50 min (detailed
+routing 55 minutes), and in `full-04` the ECO stage 2 h 7 min (every net
+routed again in each of its two repair steps), the views 13 minutes and
+the sign-off run 34.
 
 `make ci` takes about 25 minutes at 8 threads, most of it the flow through
 global placement and scan stitching, with the bench, mutants, coverage and
