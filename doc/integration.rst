@@ -480,7 +480,7 @@ paths' full-load power, so the idle ratio errs high.
 Known limits
 ------------
 
-``full-04`` passes every item of every sign-off check: functional setup
+``full-04`` is signed off (SIGNOFF PASS, 28 checks): functional setup
 +9.1 ps at SS, hold +7.1 ps at FF in the functional and the shift mode, no
 slew or capacitance miss, and routing, DRC and LVS clean. Its database is
 ``full-03``'s routed database after the ECO stage; ``full-05``, a rebuild

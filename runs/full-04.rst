@@ -15,8 +15,15 @@ sign-off run of this database; it failed slack and electrical only because
 ``signoff/pending`` still held full-03's rows for them, under which nothing
 failed. Every item of both checks passed: functional setup and hold and
 shift-mode hold at SS, TT and FF, and no pin over the slew or capacitance
-limits. The rows are removed, and a second whole sign-off run of the same
-database is recorded below.
+limits. The rows are removed. A second whole run, ``make signoff
+FLOW_DIR=build/full03/flow THREADS=8`` at commit ``cea8448`` (the same
+database; only the records and the empty pending list changed), gave:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 451 s
+   PASS  slack        36 of 36 items passed, 465 s
+   SIGNOFF PASS tau_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1

@@ -14,14 +14,16 @@ The routed block of run `full-04`, 201.7 by 134.5 um. Every standard cell is
 coloured by its unit (by name, clock gate or the registers its logic feeds),
 with the area shares in the legend; the macros are grey.
 
-**Status: not yet signed off by a whole run.** Run `full-04` (full-03's
-routed database through the ECO stage, then GDS, views and sign-off) passes
-every item of every sign-off check: functional setup +9.1 ps at SS, hold
-+7.1 ps at FF in both modes, no slew or capacitance miss, routing, DRC and
-LVS clean, and the own checks pass 7 of 7. Its first whole sign-off run
-gave SIGNOFF FAIL only because `signoff/pending` still held two rows for
-misses that no longer occur; the rows are removed. The record is
-`runs/full-04.rst`.
+**Status: SIGNOFF PASS on run `full-04`** (28 checks passed, none open),
+with the own checks passing 7 of 7. `full-04` is full-03's routed database
+taken through the ECO stage, then GDS, views and sign-off, at commit
+`ce365ee`; its stages up to fill were kept by their digests, so it is not
+a rebuild from an empty flow folder. Functional setup is +9.1 ps at SS,
+hold +7.1 ps at FF in both modes, with no slew or capacitance miss and
+routing, DRC and LVS clean. Its first sign-off run failed only on two stale
+rows of `signoff/pending`, which is now empty. The record is
+`runs/full-04.rst`. Release 1.0 waits for `full-05`, the rebuild from an
+empty flow folder with the scripts' later changes, which had not finished.
 
 **RTL freeze.** The RTL is frozen at the commit that declares it in this
 README. The last change (per-lane load controls on the lane group's gated
