@@ -54,6 +54,7 @@ proc report_hold {stage} {
 proc advance_macro_clocks {lead} {
   set block [ord::get_db_block]
   set moved 0
+  set removed 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set clock_pin [$inst findITerm clk]
@@ -85,12 +86,17 @@ proc advance_macro_clocks {lead} {
       set driver [net_driver [$input getNet]]
     }
     if {$best_net ne [$gate_clock getNet]} {
+      set old_net [$gate_clock getNet]
       $gate_clock disconnect
       $gate_clock connect $best_net
+      # The buffers that fed only the gate go
+      set cells [llength [[ord::get_db_block] getInsts]]
+      remove_unloaded $old_net
+      incr removed [expr {$cells - [llength [[ord::get_db_block] getInsts]]}]
       incr moved
     }
   }
-  utl::info FLW 52 "$moved SRAM clock gates moved up the clock tree"
+  utl::info FLW 52 "$moved SRAM clock gates moved up the clock tree, $removed tree buffers left without load removed"
 }
 
 proc net_driver {net} {
@@ -244,4 +250,31 @@ proc on_free_core_clock_tree {net} {
     if {$net eq "NULL"} { return 0 }
   }
   return 0
+}
+
+# The port budgets take their reference register from the clock arrivals
+# when the SDC is read, so it is read once the parasitics are in. Read
+# before them, the ports' setup was up to 8 ps optimistic.
+proc read_mode_constraints {mode shift_copy} {
+  if {$mode ne "shift"} {
+    read_constraints $::env(SDC_FUNC)
+    return
+  }
+  # OpenSTA passes no clock through an ICG whose SE is held at 1, which left
+  # all but the 380 free-running and APB clock pins untimed in shift mode and
+  # moved the port budgets' reference register. This session's copy of the
+  # shift SDC (written to shift_copy) holds the scan flops' SE pins at 1
+  # instead of the port.
+  set file [open $::env(SDC_SHIFT)]
+  set text [read $file]
+  close $file
+  set port_case {set_case_analysis 1 [get_ports scan_enable]}
+  if {[string first $port_case $text] < 0} {
+    utl::error FLW 75 "$::env(SDC_SHIFT) no longer holds scan_enable with '$port_case'"
+  }
+  set pin_case {set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]}
+  set file [open $shift_copy w]
+  puts -nonewline $file [string map [list $port_case $pin_case] $text]
+  close $file
+  read_constraints $shift_copy
 }

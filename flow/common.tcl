@@ -82,6 +82,35 @@ proc abutting_cells {cells} {
   return [dict keys $found]
 }
 
+# Removes a net that drives nothing, with its single-output drivers, and so
+# on back through their inputs. The timer's commands delete them, so that
+# its graph keeps no pin of theirs (odb's destroy left one, and repair_design
+# then crashed).
+proc remove_unloaded {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} return
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} return
+    set driver [$iterm getInst]
+    set outputs [lsearch -all [lmap pin [$driver getITerms] { $pin isOutputSignal }] 1]
+    if {[llength $outputs] != 1} return
+    lappend drivers $driver
+  }
+  set inputs {}
+  foreach driver $drivers {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    delete_instance [$driver getName]
+  }
+  delete_net [$net getName]
+  foreach input [lsort -unique $inputs] {
+    remove_unloaded $input
+  }
+}
+
 proc set_parasitics_model {} {
   source $::env(RC_TCL)
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)

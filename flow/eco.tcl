@@ -21,33 +21,6 @@ foreach pattern $::env(DONT_USE) {
 }
 set_parasitics_model
 
-# The port budgets take their reference register from the clock arrivals
-# when the SDC is read, so it is read once the parasitics are in. Read
-# before them, the ports' setup was up to 8 ps optimistic.
-proc read_mode_constraints {mode} {
-  if {$mode ne "shift"} {
-    read_constraints $::env(SDC_FUNC)
-    return
-  }
-  # OpenSTA passes no clock through an ICG whose SE is held at 1, which left
-  # all but the 380 free-running and APB clock pins untimed in shift mode and
-  # moved the port budgets' reference register. This session's copy of the
-  # shift SDC holds the scan flops' SE pins at 1 instead of the port.
-  set file [open $::env(SDC_SHIFT)]
-  set text [read $file]
-  close $file
-  set port_case {set_case_analysis 1 [get_ports scan_enable]}
-  if {[string first $port_case $text] < 0} {
-    utl::error FLW 75 "$::env(SDC_SHIFT) no longer holds scan_enable with '$port_case'"
-  }
-  set pin_case {set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]}
-  set sdc $::flow_dir/14_eco_shift_flow.sdc
-  set file [open $sdc w]
-  puts -nonewline $file [string map [list $port_case $pin_case] $text]
-  close $file
-  read_constraints $sdc
-}
-
 # The kit has one set of extraction rules, used for both corners
 proc extract_to {spef} {
   define_process_corner -ext_model_index 0 X
@@ -70,7 +43,7 @@ switch $step {
     check_scan_chains final
     extract_to $flow_dir/final.spef
     read_spef $flow_dir/final.spef
-    read_mode_constraints $mode
+    read_mode_constraints $mode $::flow_dir/14_eco_shift_flow.sdc
     report_stage final
     report_hold final
     report_clock_latencies final
@@ -80,7 +53,7 @@ switch $step {
   }
   report {
     read_spef $::env(ECO_SPEF)
-    read_mode_constraints $mode
+    read_mode_constraints $mode $::flow_dir/14_eco_shift_flow.sdc
     report_hold final_$mode
     report_checks -path_delay max -group_path_count 3 -digits 1 > $report_dir/final_$mode.setup_paths.rpt
     exit
@@ -89,7 +62,7 @@ switch $step {
 
 # Repair steps
 read_spef $::env(ECO_SPEF)
-read_mode_constraints $mode
+read_mode_constraints $mode $::flow_dir/14_eco_shift_flow.sdc
 set tag 14_eco_$step
 report_stage ${tag}_before
 report_hold ${tag}_before

@@ -107,27 +107,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [output_net $inst]
   }
 
-  # scan_out is tied low in the RTL: drop the tie and drive it from the chain
+  # scan_out is tied low in the RTL, through a buffer: drop both and drive it
+  # from the chain
   set scan_out [scan_port scan_out $chain]
   set tie_net [$scan_out getNet]
   $scan_out disconnect
-  if {$tie_net ne "NULL"} {
-    set loads [llength [$tie_net getBTerms]]
-    set drivers {}
-    foreach iterm [$tie_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend drivers [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads == 0} {
-      foreach driver $drivers {
-        odb::dbInst_destroy $driver
-      }
-      odb::dbNet_destroy $tie_net
-    }
-  }
+  remove_unloaded $tie_net
   $scan_out connect $previous
 }
 

@@ -4,16 +4,18 @@ source flow/clock_tools.tcl
 
 # The shift SDC alone is loaded here, since a session holds one mode. Shift
 # puts the pclk flops on core_clk and times every chain link, including the
-# links between the two clock domains that no functional check covers.
+# links between the two clock domains that no functional check covers. It is
+# read once the parasitics are estimated, as the port budgets take their
+# reference from the clock arrivals.
 set ::clock_tree_built 1
 read_libraries
 read_db $flow_dir/9_cts.odb
 foreach pattern $::env(DONT_USE) {
   set_dont_use [get_lib_cells -quiet */$pattern]
 }
-read_constraints $::env(SDC_SHIFT)
 set_parasitics_model
 estimate_parasitics -placement
+read_mode_constraints shift $flow_dir/10_shift_hold_flow.sdc
 report_hold 10_shift_hold_before
 
 repair_hold $::env(HOLD_MARGIN)
