@@ -116,7 +116,7 @@ final: gds
 # of each mode, SPEF), each read back, and the power report at TT
 views: gds
 	@$(call digest,$(ROUTE_SETTINGS)) $(STAGE) 16_views $(FLOW_DIR)/views/views.rpt flow/views.sh flow/views.tcl \
-	  scripts/check_views.sh scripts/check_views_macro.tcl scripts/check_views_netlist.tcl scripts/check_views_gds.py \
+	  scripts/check_views.sh scripts/check_views_common.tcl scripts/check_views_macro.tcl scripts/check_views_netlist.tcl scripts/check_views_gds.py \
 	  scripts/power_report.sh scripts/power_report.tcl $(ROUTE_INPUTS) $(TYPICAL_LIBS) $(DESIGN_JSON) $(RTL_FILES) \
 	  tb/tau_engine_tb.sv tb/models/fakeram_32x46.sv tb/models/fakeram_256x128.sv $(wildcard tests/cases/*.hex) \
 	  $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds -- bash flow/views.sh

@@ -9,51 +9,10 @@ set arrival_tolerance_ps 10.0
 # The block's SDC loads every output with 4 fF, and the test top does the same
 set output_load 4
 
-set failures 0
+set verdict MACRO
+source [file join [file dirname [info script]] check_views_common.tcl]
 
-proc report {passed name detail} {
-  if {$passed} {
-    puts "PASS $name: $detail"
-  } else {
-    incr ::failures
-    puts "FAIL $name: $detail"
-  }
-}
-
-proc finish {} {
-  puts [expr {$::failures == 0 ? "MACRO PASS" : "MACRO FAIL"}]
-  exit [expr {$::failures > 0}]
-}
-
-# Names of the first dictionary that the second lacks
-proc absent {names others} {
-  set result {}
-  foreach name [dict keys $names] {
-    if {![dict exists $others $name]} {
-      lappend result $name
-    }
-  }
-  return [lsort $result]
-}
-
-# Up to five names after a colon
-proc first_few {names} {
-  if {[llength $names] == 0} {
-    return ""
-  }
-  set shown [lrange $names 0 4]
-  if {[llength $names] > 5} {
-    lappend shown "and [expr {[llength $names] - 5}] more"
-  }
-  return ": [join $shown {, }]"
-}
-
-foreach name {VIEWS PORTS DIE WORK TOP TECH_LEF SIGNAL_LAYERS} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    report 0 setup "$name is not set"
-    finish
-  }
-}
+require_env {VIEWS PORTS DIE WORK TOP TECH_LEF SIGNAL_LAYERS}
 set views $::env(VIEWS)
 set top $::env(TOP)
 set work $::env(WORK)
@@ -61,28 +20,13 @@ lassign $::env(DIE) die_width die_height
 set corners {ss tt ff}
 
 # Ports of the RTL with their side and timing
-set ports [dict create]
-set channel [open $::env(PORTS)]
-gets $channel
-while {[gets $channel line] >= 0} {
-  lassign [split $line \t] name direction bus index side timing
-  dict set ports $name [dict create direction $direction bus $bus index $index side $side timing $timing]
-}
-close $channel
-if {[dict size $ports] == 0} {
-  report 0 setup "$::env(PORTS) lists no ports"
-  finish
-}
+set ports [read_ports]
 
 # Abstract
 read_lef $::env(TECH_LEF)
-utl::redirectStringBegin
-set failed [catch {read_lef $views/$top.lef} message]
-set output [utl::redirectStringEnd]
-set problems [regexp -all -inline -line {^\[(?:WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $output]
-if {$failed} {
-  lappend problems $message
-}
+set problems [problems_of {
+  read_lef $views/$top.lef
+}]
 report [expr {[llength $problems] == 0}] "lef read" "$views/$top.lef[first_few $problems]"
 
 set db [ord::get_db]

@@ -6,62 +6,10 @@
 # when the views were written
 set slack_tolerance_ps 0.5
 
-set failures 0
+set verdict NETLIST
+source [file join [file dirname [info script]] check_views_common.tcl]
 
-proc report {passed name detail} {
-  if {$passed} {
-    puts "PASS $name: $detail"
-  } else {
-    incr ::failures
-    puts "FAIL $name: $detail"
-  }
-}
-
-proc finish {} {
-  puts [expr {$::failures == 0 ? "NETLIST PASS" : "NETLIST FAIL"}]
-  exit [expr {$::failures > 0}]
-}
-
-proc absent {names others} {
-  set result {}
-  foreach name [dict keys $names] {
-    if {![dict exists $others $name]} {
-      lappend result $name
-    }
-  }
-  return [lsort $result]
-}
-
-proc first_few {names} {
-  if {[llength $names] == 0} {
-    return ""
-  }
-  set shown [lrange $names 0 4]
-  if {[llength $names] > 5} {
-    lappend shown "and [expr {[llength $names] - 5}] more"
-  }
-  return ": [join $shown {, }]"
-}
-
-# Runs a script and returns the tool's warnings and errors, with the error
-# that stopped it if any
-proc problems_of {script} {
-  utl::redirectStringBegin
-  set failed [catch {uplevel 1 $script} message]
-  set output [utl::redirectStringEnd]
-  set problems [regexp -all -inline -line {^\[(?:WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $output]
-  if {$failed} {
-    lappend problems $message
-  }
-  return $problems
-}
-
-foreach name {SESSION VIEWS PORTS TOP TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS SDC_FUNC SDC_SHIFT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    report 0 setup "$name is not set"
-    finish
-  }
-}
+require_env {SESSION VIEWS PORTS TOP TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS SDC_FUNC SDC_SHIFT}
 set session $::env(SESSION)
 set views $::env(VIEWS)
 set top $::env(TOP)
@@ -70,14 +18,7 @@ if {$session ni {func shift physical}} {
   finish
 }
 
-set ports [dict create]
-set channel [open $::env(PORTS)]
-gets $channel
-while {[gets $channel line] >= 0} {
-  lassign [split $line \t] name direction
-  dict set ports $name $direction
-}
-close $channel
+set ports [dict map {name fields} [read_ports] { dict get $fields direction }]
 
 # Kit views
 read_lef $::env(TECH_LEF)
