@@ -54,7 +54,6 @@ proc report_hold {stage} {
 proc advance_macro_clocks {lead} {
   set block [ord::get_db_block]
   set moved 0
-  set removed 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set clock_pin [$inst findITerm clk]
@@ -86,17 +85,12 @@ proc advance_macro_clocks {lead} {
       set driver [net_driver [$input getNet]]
     }
     if {$best_net ne [$gate_clock getNet]} {
-      set old_net [$gate_clock getNet]
       $gate_clock disconnect
       $gate_clock connect $best_net
-      # The buffers that fed only the gate go
-      set cells [llength [[ord::get_db_block] getInsts]]
-      remove_unloaded $old_net
-      incr removed [expr {$cells - [llength [[ord::get_db_block] getInsts]]}]
       incr moved
     }
   }
-  utl::info FLW 52 "$moved SRAM clock gates moved up the clock tree, $removed tree buffers left without load removed"
+  utl::info FLW 52 "$moved SRAM clock gates moved up the clock tree"
 }
 
 proc net_driver {net} {

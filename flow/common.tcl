@@ -111,6 +111,35 @@ proc remove_unloaded {net} {
   }
 }
 
+# Removes every buffer, inverter and tie cell whose output drives nothing,
+# with what then drives nothing in turn (remove_unloaded), and returns how
+# many cells went. Run it before the resizer's first command in a session:
+# deleted in the clock-tree session after the tree's repair, such cells
+# crashed the next repair_design.
+proc remove_unloaded_cells {} {
+  set block [ord::get_db_block]
+  set before [llength [$block getInsts]]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|CKINV|HB|TIE)} [[$inst getMaster] getName]]} continue
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend outputs $iterm
+      }
+    }
+    if {[llength $outputs] != 1} continue
+    set net [[lindex $outputs 0] getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+      lappend names [$net getName]
+    }
+  }
+  foreach name $names {
+    remove_unloaded [$block findNet $name]
+  }
+  return [expr {$before - [llength [$block getInsts]]}]
+}
+
 proc set_parasitics_model {} {
   source $::env(RC_TCL)
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
