@@ -61,7 +61,7 @@ switch $step {
     # functional endpoints to -10.4 ps at SS. Nets with less functional
     # slack than a delay cell and the setup margin are kept from it.
     read_spef $::env(ECO_SPEF)
-    read_mode_constraints func
+    read_mode_constraints func $::flow_dir/14_eco_shift_flow.sdc
     report_stage 14_eco_func_routed
     report_hold 14_eco_func_routed
     set block [ord::get_db_block]
