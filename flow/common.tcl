@@ -82,6 +82,64 @@ proc abutting_cells {cells} {
   return [dict keys $found]
 }
 
+# Removes a net that drives nothing, with its single-output drivers, and so
+# on back through their inputs. The timer's commands delete them, so that
+# its graph keeps no pin of theirs (odb's destroy left one, and repair_design
+# then crashed).
+proc remove_unloaded {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} return
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} return
+    set driver [$iterm getInst]
+    set outputs [lsearch -all [lmap pin [$driver getITerms] { $pin isOutputSignal }] 1]
+    if {[llength $outputs] != 1} return
+    lappend drivers $driver
+  }
+  set inputs {}
+  foreach driver $drivers {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    delete_instance [$driver getName]
+  }
+  delete_net [$net getName]
+  foreach input [lsort -unique $inputs] {
+    remove_unloaded $input
+  }
+}
+
+# Removes every buffer, inverter and tie cell whose output drives nothing,
+# with what then drives nothing in turn (remove_unloaded), and returns how
+# many cells went. Run it before the resizer's first command in a session:
+# deleted in the clock-tree session after the tree's repair, such cells
+# crashed the next repair_design.
+proc remove_unloaded_cells {} {
+  set block [ord::get_db_block]
+  set before [llength [$block getInsts]]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|CKINV|HB|TIE)} [[$inst getMaster] getName]]} continue
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend outputs $iterm
+      }
+    }
+    if {[llength $outputs] != 1} continue
+    set net [[lindex $outputs 0] getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+      lappend names [$net getName]
+    }
+  }
+  foreach name $names {
+    remove_unloaded [$block findNet $name]
+  }
+  return [expr {$before - [llength [$block getInsts]]}]
+}
+
 proc set_parasitics_model {} {
   source $::env(RC_TCL)
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
