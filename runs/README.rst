@@ -93,3 +93,12 @@ and macros (3,898.5 um² of macros come on top).
      - 0 (router and deck), routing, drc and lvs clean
      - 10,632
      - ``full-04.rst``
+   * - full-05
+     - rebuilt from an empty flow folder to GDS and whole sign-off
+     - +3.9
+     - 0
+     - +8.0 (both modes, FF)
+     - 0
+     - 0 (router and deck), routing, drc and lvs clean
+     - 10,687
+     - ``full-05.rst``

@@ -8,22 +8,22 @@ packet of tau candidates per event. It is built flat on ASAP7 at 1.0625 GHz
 (core_clk 941 ps) with 16 candidate bank macros and 2 weight macros, from
 hand-written SystemVerilog through our own Yosys and OpenROAD scripts.
 
-![Routed layout of full-04 with the unit legend](runs/full-04_layout.png)
+![Routed layout of full-05 with the unit legend](runs/full-05_layout.png)
 
-The routed block of run `full-04`, 201.7 by 134.5 um. Every standard cell is
+The routed block of run `full-05`, 201.7 by 134.5 um. Every standard cell is
 coloured by its unit (by name, clock gate or the registers its logic feeds),
 with the area shares in the legend; the macros are grey.
 
-**Status: SIGNOFF PASS on run `full-04`** (28 checks passed, none open),
-with the own checks passing 7 of 7. `full-04` is full-03's routed database
-taken through the ECO stage, then GDS, views and sign-off, at commit
-`ce365ee`; its stages up to fill were kept by their digests, so it is not
-a rebuild from an empty flow folder. Functional setup is +9.1 ps at SS,
-hold +7.1 ps at FF in both modes, with no slew or capacitance miss and
-routing, DRC and LVS clean. Its first sign-off run failed only on two stale
-rows of `signoff/pending`, which is now empty. The record is
-`runs/full-04.rst`. Release 1.0 waits for `full-05`, the rebuild from an
-empty flow folder with the scripts' later changes, which had not finished.
+**Release 1.0.** The figures of this README come from run `full-05`, built
+from an empty flow folder by `make signoff FLOW_DIR=build/full05/flow
+THREADS=8` with the flow scripts and settings of commit `5fb732e`, and
+signed off: **SIGNOFF PASS** (28 checks passed, none open, `signoff/pending`
+empty), with the own checks passing 7 of 7 and the hand-off views reading
+back with 60 checks passing and none failing. Functional setup is +3.9 ps
+at SS (TNS 0), hold +8.0 ps at FF in both modes, with no slew or
+capacitance miss and routing, DRC and LVS clean. The record is
+`runs/full-05.rst`. What stays open is listed under Open items and known
+weaknesses below: none of it fails a sign-off check.
 
 **RTL freeze.** The RTL is frozen at the commit that declares it in this
 README. The last change (per-lane load controls on the lane group's gated
@@ -35,37 +35,36 @@ macros 3,898.5 um², which at 54% starting utilization gives a 3:2 die of
 
 ## Targets
 
-Figures come from run `full-04`, built by `make signoff
-FLOW_DIR=build/full03/flow THREADS=8` at commit `ce365ee`: the stages up
-to fill were kept by their digests from run `full-03` (same scripts and
-settings), and the ECO, GDS, views and sign-off ran anew.
+Figures come from run `full-05`, built from an empty flow folder by `make
+signoff FLOW_DIR=build/full05/flow THREADS=8` with the scripts of commit
+`5fb732e`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained rate | one event per 1,062 cycles | 768 cycles per event back to back (bench), 776 steady state by the model of the schedule | bench `test=workload` |
 | Fetch bound | 4 cycles or fewer from any bank | 4 cycles on every bank | `tb/tau_fetch_bound_tb.sv` |
 | Placed setup at SS with scan, gates, 5% OCV, 30 ps | WNS no worse than -47 ps (trial goal) | met, worst slack +14.1 ps | `trial-04` |
-| Routed setup, func, SS TT FF | no negative slack | met, +9.1 ps at SS (TNS 0), +159.3 TT, +217.2 FF | `full-04`, sign-off |
-| Routed hold, func, SS TT FF | no negative slack | met, +14.8, +15.8, +7.1 ps | `full-04`, sign-off |
-| Routed hold, shift, SS TT FF | no negative slack | met, +14.8, +15.8, +7.1 ps | `full-04`, sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | met, worst slew 266.6 ps at FF (limit 320), capacitance 16.6 of 23.0 fF | `full-04`, sign-off |
-| Clock slew at TT | at most 60 ps | 44.2 ps | `full-04`, sign-off |
-| Clock skew, insertion delay (SS) | reported | 124.1 ps, 355 ps | `full-04`, sign-off |
-| Port skew | within 5% of the period (47 ps) | 30.0 ps | `full-04`, sign-off |
-| Hold cells | reported | 4,157, all but one HB delay cells (3,617 before the ECO) | `full-04` |
-| Routing, DRC, LVS | clean | clean: 0 router violations, 0 DRC markers of 258 rules, LVS 7 of 7 | `full-04`, sign-off |
-| Equivalence | final netlist equal to synthesis and RTL | passed: 101 outputs, 10,662 registers and 1,142 macro inputs proved equal to the synthesised netlist | `full-04`, sign-off |
-| Gate-level bench | the bench passes on the netlists | passed | `full-04`, sign-off |
-| Static IR drop | at most 3% per rail | 1.62% VDD, 1.69% VSS (11.8 mV) | `full-04`, sign-off |
-| Power at TT | reported | 50.1 mW, 34.8 mW of it the macros' full-rate estimates | `full-04`, sign-off |
-| Die area | at most 27,120 um² | 27,119 um² (201.69 x 134.46 um) | `full-04`, sign-off |
-| Cells and utilization | reported | 73,334 standard cells, 10,632 um², 56.6% | `full-04` |
-| SLVT share | at most 32% of cells | 2.8% | `full-04`, own script |
-| Scan chains | 8 chains within 10%, each shifts | 1,330 and 1,331 flops, all 8 shift in the gate-level run | `full-04`, own script |
-| Outline and starting utilization | 3:2, 54% | 201.69 x 134.46 um die, 54.0% | `full-04`, own script |
-| Idle power | at most 15% of full load (standard cells, TT) | 12.0% (1.84 mW against 15.30 mW) | `full-04`, `make views` |
-| Mutants | 85% of 30, 70% of 20 in control | passed, 28 of 30 and 19 of 20 (see below) | `full-04`, sign-off |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | `full-04`, sign-off |
+| Routed setup, func, SS TT FF | no negative slack | met, +3.9 ps at SS (TNS 0), +142.9 TT, +209.2 FF | `full-05`, sign-off |
+| Routed hold, func, SS TT FF | no negative slack | met, +19.0, +17.2, +8.0 ps | `full-05`, sign-off |
+| Routed hold, shift, SS TT FF | no negative slack | met, +19.0, +16.8, +8.0 ps | `full-05`, sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | met, worst slew 292.8 ps at FF (limit 320), capacitance 17.5 of 23.0 fF | `full-05`, sign-off |
+| Clock slew at TT | at most 60 ps | 48.0 ps | `full-05`, sign-off |
+| Clock skew, insertion delay (SS) | reported | 119.6 ps, 345 ps | `full-05`, sign-off |
+| Port skew | within 5% of the period (47 ps) | 34.9 ps | `full-05`, sign-off |
+| Hold cells | reported | 4,703, all but one HB delay cells (4,408 before the ECO) | `full-05` |
+| Routing, DRC, LVS | clean | clean: 0 router violations, 0 DRC markers of 258 rules, LVS 7 of 7 | `full-05`, sign-off |
+| Equivalence | final netlist equal to synthesis and RTL | passed: 101 outputs, 10,662 registers and 1,142 macro inputs proved equal to the synthesised netlist | `full-05`, sign-off |
+| Gate-level bench | the bench passes on the netlists | passed | `full-05`, sign-off |
+| Static IR drop | at most 3% per rail | 1.62% VDD, 1.69% VSS (11.8 mV) | `full-05`, sign-off |
+| Power at TT | reported | 50.1 mW, 34.8 mW of it the macros' full-rate estimates | `full-05`, sign-off |
+| Die area | at most 27,120 um² | 27,119 um² (201.69 x 134.46 um) | `full-05`, sign-off |
+| Cells and utilization | reported | 73,876 standard cells, 10,687 um², 56.8% | `full-05` |
+| SLVT share | at most 32% of cells | 2.8% | `full-05`, own script |
+| Scan chains | 8 chains within 10%, each shifts | 1,330 and 1,331 flops, all 8 shift in the gate-level run | `full-05`, own script |
+| Outline and starting utilization | 3:2, 54% | 201.69 x 134.46 um die, 54.0% | `full-05`, own script |
+| Idle power | at most 15% of full load (standard cells, TT) | 11.6% (1.762 mW against 15.235 mW) | `full-05`, `make views` |
+| Mutants | 85% of 30, 70% of 20 in control | passed, 28 of 30 and 19 of 20 (see below) | `full-05`, sign-off |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | `full-05`, sign-off |
 
 The design is flat, so it has one level and sign-off's timing is its flat
 timing; no flat-timing script of our own is needed. The SDC sets no
@@ -74,33 +73,38 @@ needed either; sign-off's clock check reads the clock-pin slew.
 
 ## Open items and known weaknesses
 
-- `full-04` is the ECO on `full-03`'s database, not a rebuild from an
-  empty flow folder; `full-05` is that rebuild, with the script changes
-  below, and has not finished.
-- Since `full-04`: the placement-stage shift-hold stage holds the scan
-  flops' SE pins as the ECO does (OpenSTA passes no clock through a clock
-  gate whose SE is held at 1), so it now times the gated flops; scan
-  stitching removes the scan_out tie cells that drove nothing (eight in
-  `full-04`); and the ten clock buffers left without load by moving the
-  SRAM gates up the tree are removed. On `full-05` the shift-hold stage's
-  864 delay cells cost 93 ps of functional setup at global route, which
-  the global-route repair took back (+9.9 ps); that stage has no guard
-  like the ECO's yet.
+Nothing is in `signoff/pending`. These stay open, each with its reason:
+
+- Setup at SS has 3.9 ps of slack in `full-05`. The ECO's shift step routes
+  every signal net again, which moved the worst path (the MAC array's
+  result register, `post_shift[3]` to `lane_result[143]`) from +7.5 to
+  +3.9 ps; its guard keeps the shift repair's cells off the 5,130 nets
+  with under 90 ps of functional slack, not the reroute's wires.
+- The placement-stage shift-hold stage has no setup guard like the ECO's:
+  in `full-05` its 864 delay cells took functional setup to -93.4 ps at
+  global route, which the global-route repair took back (+9.9 ps). With it
+  the design ends with 4,703 hold cells, against 4,157 in `full-04`.
+- The flow's hold report (`report_hold` in `flow/clock_tools.tcl`) prints,
+  for a corner with no miss, the worst slack over all corners in place of
+  that corner's own (the counts are right). It is a flow report, not a
+  sign-off figure, and stays as it is in the scripts that built the
+  release.
 - The views' own check of the shift SDC compares the written SDC with the
   block in that mode, both timed by OpenSTA with scan_enable held on the
   port, so without the gated flops.
 - The clock tree: the builder makes a tree for each clock gate's net and
   balances them coarsely against the free-running registers, which gives
-  124.1 ps of skew; the SRAM clock pins lead the registers by about 30 ps,
-  not the 60 ps aimed at, and at that lead only 3 hold cells sit on paths
-  into the macros.
+  119.6 ps of skew; the SRAM clock pins lead the registers by about 34 ps
+  at the mean, not the 60 ps aimed at.
 - Regions are not fenced (review finding R11): an inclusive region was
   ignored by the placer, and its grouped regions are hard boundaries that
   keep other cells out.
 - The ECO routes every signal net again after a repair of more than 100
-  cells (44 minutes a step at 8 threads): its incremental route stopped at
-  DRT-1231 on `full-03`.
-
+  cells (about 45 minutes a step at 8 threads): its incremental route
+  stopped at DRT-1231 on `full-03`.
+- Each placement stage's digest holds the thread count, so `make images`
+  or any stage run with another `THREADS` than the run's builds the
+  placement again (it came out byte for byte equal at 4 and 8 threads).
 - Mutants: 28 of 30 caught over all modules and 19 of 20 in control logic.
   `~test_mode` stuck at 1 in the APB-side reset synchronizer is caught by
   `test=core_reset`, which reads ID while both resets are held in test mode.
@@ -130,8 +134,6 @@ needed either; sign-off's clock check reads the clock-pin slew.
   typical-only fakeram views and are estimates. The Liberty models of the
   block carry one (late) clock-to-output table and no OCV derate, and there
   is a timing model of the functional mode only.
-- In `full-04`, eight tie-low cells drive nothing (`_124096_` to
-  `_124103_`), left by scan stitching; the scripts remove them since.
 
 ## Layout of the repository
 
@@ -169,10 +171,10 @@ off.
 Each flow stage keeps a digest of its inputs' content and reruns only when
 that changes, so `build/` can be a link to a cache folder. A clean `make
 signoff` takes about four and a half hours at 8 threads on a shared
-machine: in `full-03` the stages through fill took 1 h 50 min (detailed
-routing 55 minutes), and in `full-04` the ECO stage 2 h 7 min (every net
-routed again in each of its two repair steps), the views 13 minutes and
-the sign-off run 34.
+machine: in `full-05` the stages through fill took 1 h 44 min (global
+placement 17 minutes, detailed routing 54), the ECO stage 1 h 56 min (every
+net routed again in each of its two repair steps), the views 12 minutes,
+the sign-off run 29 and the own checks 7.
 
 `make ci` takes about 25 minutes at 8 threads, most of it the flow through
 global placement and scan stitching, with the bench, mutants, coverage and
