@@ -26,6 +26,15 @@ Sign-off verdict, from the whole run (the tool's own lines):
 The own checks (``scripts/own_checks.sh``) passed 7 of 7, and ``make
 views`` read its views back with 60 checks passing and none failing.
 
+The release run on the same database, ``signoff run
+signoff/tau_engine.toml -D flow=build/full05/flow --release -j 7`` at
+commit ``a74842c`` (with this run's figures in ``runs/signoff.csv``), gave:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tau_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 .. image:: full-05_layout.png
 
 The final layout, every standard cell coloured by its unit (``make

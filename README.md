@@ -22,8 +22,12 @@ empty), with the own checks passing 7 of 7 and the hand-off views reading
 back with 60 checks passing and none failing. Functional setup is +3.9 ps
 at SS (TNS 0), hold +8.0 ps at FF in both modes, with no slew or
 capacitance miss and routing, DRC and LVS clean. The record is
-`runs/full-05.rst`. What stays open is listed under Open items and known
-weaknesses below: none of it fails a sign-off check.
+`runs/full-05.rst`. The release run, `signoff run signoff/tau_engine.toml
+-D flow=build/full05/flow --release` at commit `a74842c` (the commit that
+lands these figures), gave **SIGNOFF PASS** (29 checks passed, with the
+figures within 2% of `runs/signoff.csv`; not applicable: frozen, antenna,
+rebuilt, levels, faults). What stays open is listed under Open items and
+known weaknesses below: none of it fails a sign-off check.
 
 **RTL freeze.** The RTL is frozen at the commit that declares it in this
 README. The last change (per-lane load controls on the lane group's gated
