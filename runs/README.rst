@@ -102,3 +102,12 @@ and macros (3,898.5 um² of macros come on top).
      - 0 (router and deck), routing, drc and lvs clean
      - 10,687
      - ``full-05.rst``
+   * - trial-05
+     - shift-hold stage with a setup guard, to global route (branch dev)
+     - +7.5 (-32.7 before the repair)
+     - 0
+     - not run
+     - 0
+     - not run
+     - not measured
+     - ``trial-05.rst``

@@ -85,9 +85,12 @@ Nothing is in `signoff/pending`. These stay open, each with its reason:
   +3.9 ps; its guard keeps the shift repair's cells off the 5,130 nets
   with under 90 ps of functional slack, not the reroute's wires.
 - The placement-stage shift-hold stage has no setup guard like the ECO's:
-  in `full-05` its 864 delay cells took functional setup to -93.4 ps at
-  global route, which the global-route repair took back (+9.9 ps). With it
-  the design ends with 4,703 hold cells, against 4,157 in `full-04`.
+  in `full-05` one of its 864 delay cells sat on the worst functional path
+  at global route (-93.4 ps before the repair, which took it back to
+  +9.9 ps). The design ends with 4,703 hold cells, against 4,157 in
+  `full-04`. A guard judged at global route on `full-05`'s tree database
+  (`runs/trial-05.rst`, scripts on branch `dev`, not in this release) took
+  that miss to -32.7 ps and left the end figures about the same.
 - The flow's hold report (`report_hold` in `flow/clock_tools.tcl`) prints,
   for a corner with no miss, the worst slack over all corners in place of
   that corner's own (the counts are right). It is a flow report, not a
