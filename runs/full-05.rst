@@ -183,9 +183,11 @@ Diagnosis: where full-05 differs from full-04
   database before the ECO missed shift hold by 23.0 ps on 45 endpoints at
   FF, against full-03's -87.2 ps. The ECO's shift step then needed 119
   cells, against 186 in full-04.
-* **That stage has no setup guard.** Its 864 cells took functional setup to
-  -93.4 ps at global route, which the global-route repair recovered
-  (+9.9 ps). The hold cells end at 4,703, 546 more than ``full-04``.
+* **That stage has no setup guard.** One of its 864 cells (``hold9590``,
+  89 ps on ``u_fetch.read_valid[4]``) sat on the worst functional path at
+  global route, -93.4 ps before the repair, which recovered it (+9.9 ps).
+  The hold cells end at 4,703, 546 more than ``full-04``. ``trial-05``
+  judges a guard for it at global route.
 * **Setup after the shift step's reroute.** The functional step left +7.5 ps
   at SS. The shift step added 119 cells away from the 5,130 guarded nets,
   but routing every signal net again moves every wire, and the worst path
@@ -212,7 +214,8 @@ Not run or left open
   trees, and the SRAM clock pins lead the registers by about 34 ps at the
   mean, not the 60 ps planned; unchanged in structure.
 * Class 6 (R11): regions are not fenced.
-* The placement-stage shift-hold stage has no setup guard (above).
+* The placement-stage shift-hold stage has no setup guard (above;
+  ``trial-05``).
 * The flow's hold report (``report_hold`` in ``flow/clock_tools.tcl``)
   prints, for a corner without a miss, the worst hold slack over all
   corners in place of that corner's own: ``hold slow worst -15.4 ps, 0
