@@ -153,21 +153,28 @@ proc buffer_free_registers {net buffer max span} {
   set index 0
   set base [string map {\\ "" [ _ ] _ . _} [$net getName]]
   foreach group [split_by_location $registers $max $span] {
-    set inst [odb::dbInst_create $block $master "free_clock_root_${base}_$index"]
-    set out [odb::dbNet_create $block "free_clock_${base}_$index"]
-    $out setSigType CLOCK
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $out
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $out
-    }
-    place_at $inst [group_centroid $group]
-    lappend buffers $inst
+    lappend buffers [buffer_group $master "free_clock_root_${base}_$index" "free_clock_${base}_$index" $net $group]
     incr index
   }
   utl::info FLW 142 "[llength $registers] registers on [$net getName] behind [llength $buffers] clock buffers"
   return $buffers
+}
+
+# A clock buffer, named inst_name, from net to a new clock net, net_name,
+# that takes over the given load pins, placed at their centroid
+proc buffer_group {master inst_name net_name net group} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $inst_name]
+  set out [odb::dbNet_create $block $net_name]
+  $out setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  place_at $inst [group_centroid $group]
+  return $inst
 }
 
 # The output pin that drives a net, or "" where none does

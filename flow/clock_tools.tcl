@@ -445,3 +445,106 @@ proc balance_clock_groups {percentile tolerance buffer passes} {
   }
   return $inserted
 }
+
+# Leaf level of the core_clk and APB trees, built here instead of by the
+# tree builder. The builder gives every buffer of a tree its root buffer's
+# master, so in full-08 each clock gate drove a BUFx16f subtree root and
+# 1,137 BUFx16f (SLVT) buffers below the gates took 4.2 mW of the 5.19 mW
+# clock network at TT (run record power-01). Here each clock group root (a
+# clock gate, a clone, or a free-running clock buffer) drives its registers
+# through one level of leaf buffers, one for each placement cluster of at
+# most size registers within span (um), each placed at its registers'
+# centroid. The SRAM clock pins stay on their gates. Returns the buffers.
+proc build_leaf_level {buffer size span} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  if {$master eq "NULL"} {
+    utl::error FLW 160 "no master $buffer"
+  }
+  set span [expr {round($span * [$block getDbUnitsPerMicron])}]
+  set buffers {}
+  set roots 0
+  foreach root [[ord::get_db_block] getInsts] {
+    set root_master [[$root getMaster] getName]
+    if {[string match ICG* $root_master]} {
+      set out [[$root findITerm GCLK] getNet]
+    } elseif {[string match free_clock_root_* [$root getName]]} {
+      set out [[$root findITerm Y] getNet]
+    } else {
+      continue
+    }
+    if {$out eq "NULL"} continue
+    set registers {}
+    foreach iterm [net_loads $out] {
+      if {[regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $registers] == 0} continue
+    incr roots
+    set index 0
+    foreach group [split_by_location $registers $size $span] {
+      set name "clock_leaf_[$root getId]_$index"
+      lappend buffers [buffer_group $master $name "${name}_net" $out $group]
+      incr index
+    }
+  }
+  utl::info FLW 161 "[llength $buffers] leaf clock buffers below $roots clock group roots"
+  return $buffers
+}
+
+# Each leaf buffer on the smallest master whose drive suits its net's load:
+# masters is a list of master and the most load (fF) it is given, in rising
+# order. The load is read from the timer (pins and estimated wire).
+proc size_leaf_buffers {buffers masters} {
+  set scene [sta::cmd_scene]
+  set counts [dict create]
+  foreach inst $buffers {
+    set net [[$inst findITerm Y] getNet]
+    set load [expr {[[get_nets [$net getName]] capacitance $scene max] * 1e15}]
+    set chosen [lindex $masters end-1]
+    foreach {name limit} $masters {
+      if {$load <= $limit} {
+        set chosen $name
+        break
+      }
+    }
+    if {[[$inst getMaster] getName] ne $chosen} {
+      set new [[ord::get_db] findMaster $chosen]
+      if {$new eq "NULL"} {
+        utl::error FLW 162 "no master $chosen"
+      }
+      $inst swapMaster $new
+    }
+    dict incr counts $chosen
+  }
+  utl::info FLW 163 "leaf clock buffers by master: $counts"
+}
+
+# Nets from the clock ports down to the clock group roots: the nets that the
+# tree builder builds
+proc trunk_clock_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port {core_clk pclk} {
+    set queue [list [[$block findBTerm $port] getNet]]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue net]
+      if {$net eq "NULL" || [lsearch -exact $nets [$net getName]] >= 0} continue
+      lappend nets [$net getName]
+      foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        # Roots, registers and macros end the trunk; the test clock mux is passed
+        if {[[$inst getMaster] isBlock]} continue
+        if {[regexp {^(ICG|SDFH|DFF|DLL|BUF|INV|CKINV)} $master]} continue
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend queue [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}

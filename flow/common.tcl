@@ -35,6 +35,15 @@ proc load_checkpoint {odb} {
   set_parasitics_model
 }
 
+# Routed parasitics for both corners. Read once without a corner, the
+# SPEF left the fast corner on other parasitics: on full-08's final database
+# the worst slew at the fast corner read 271.7 ps, where sign-off (one
+# corner a session) and a read for each corner give 319.6 ps.
+proc read_routed_parasitics {spef} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
 # Hold repair may take the kit's delay cells, which the dont-use list bars
 # from every other repair because they are slow and weak
 proc repair_hold {margin} {

@@ -21,10 +21,21 @@ $test_mux_input disconnect
 size_clock_gates $::env(CLOCK_GATE_CELL)
 detailed_placement
 
+# Leaf level by script, in LVT, each buffer sized from its net's load
+# (flow/clock_tools.tcl says why); the builder then builds only the trunk
+# from the clock ports to the clock gates and group buffers
+set leaf_buffers [build_leaf_level $::env(CLOCK_LEAF_BUFFER) $::env(CLOCK_LEAF_SIZE) $::env(CLOCK_LEAF_SPAN)]
+detailed_placement
+estimate_parasitics -placement
+size_leaf_buffers $leaf_buffers $::env(CLOCK_LEAF_MASTERS)
+detailed_placement
+set trunk_nets [trunk_clock_nets]
+utl::info FLW 164 "tree builder on the trunk nets: $trunk_nets"
+
 # Tree. The clock gates were cloned by placement cluster and the
 # free-running registers put behind clock buffers before scan stitching
-# (flow/clock_groups.tcl), so every branch below the trunk is one cell and a
-# subtree of at most CLOCK_GROUP_SIZE registers. The builder's own latency
+# (flow/clock_groups.tcl), so every branch below the trunk is one cell (a
+# gate or group buffer) over one level of leaf buffers. The builder's own latency
 # balancing is off (-no_insertion_delay): it padded the trunk with delay
 # buffers up to the slowest branch, and balance_clock_groups below pads the
 # early groups alone, at their clock input. The builder's dummy loads (791
@@ -33,6 +44,7 @@ detailed_placement
 # branch means 28.7 ps apart against 35.0, and the tree stage's estimate of
 # clock power 10% lower (trial-07).
 clock_tree_synthesis \
+  -clk_nets $trunk_nets \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable \

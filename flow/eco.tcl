@@ -45,7 +45,7 @@ switch $step {
     check_macros
     check_scan_chains final
     extract_to $flow_dir/final.spef
-    read_spef $flow_dir/final.spef
+    read_routed_parasitics $flow_dir/final.spef
     read_mode_constraints $mode $::flow_dir/14_eco_shift_flow.sdc
     report_stage final
     report_hold final
@@ -60,7 +60,7 @@ switch $step {
     # on cand_tvalid for a shift-mode hold margin of 10 ps, which took 18
     # functional endpoints to -10.4 ps at SS. Nets with less functional
     # slack than a delay cell and the setup margin are kept from it.
-    read_spef $::env(ECO_SPEF)
+    read_routed_parasitics $::env(ECO_SPEF)
     read_mode_constraints func $::flow_dir/14_eco_shift_flow.sdc
     report_stage 14_eco_func_routed
     report_hold 14_eco_func_routed
@@ -97,7 +97,7 @@ switch $step {
     exit
   }
   report {
-    read_spef $::env(ECO_SPEF)
+    read_routed_parasitics $::env(ECO_SPEF)
     read_mode_constraints $mode $::flow_dir/14_eco_shift_flow.sdc
     report_hold final_$mode
     report_checks -path_delay max -group_path_count 3 -digits 1 > $report_dir/final_$mode.setup_paths.rpt
@@ -106,7 +106,7 @@ switch $step {
 }
 
 # Repair steps
-read_spef $::env(ECO_SPEF)
+read_routed_parasitics $::env(ECO_SPEF)
 read_mode_constraints $mode $::flow_dir/14_eco_shift_flow.sdc
 set tag 14_eco_$step
 report_stage ${tag}_before
@@ -124,14 +124,21 @@ set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
+# Worst slew slack as a share of its limit, over both corners. Detailed
+# routing took a 66-load net of full-08 from 248 ps at global route to
+# 319.6 ps at the fast corner (limit 320), so a step whose worst slew lies
+# within ECO_SLEW_MARGIN percent of the limit repairs slew again, to the
+# global route's margin.
+set slew_share [expr {100.0 * [sta::max_slew_check_slack_limit]}]
 if {$step eq "shift"} {
   set needed [expr {$hold_slack < $::env(ECO_HOLD_MARGIN)}]
 } else {
-  set needed [expr {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || $cap_misses > 0 || [llength $tap_nets] > 0}]
+  set needed [expr {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || $cap_misses > 0 || [llength $tap_nets] > 0 \
+    || $slew_share < $::env(ECO_SLEW_MARGIN)}]
 }
 set repair [expr {$::env(ECO_REPAIR) && $needed}]
-utl::info FLW 71 [format "%s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses: %s" \
-  $step $setup_slack $hold_slack $slew_misses $cap_misses [expr {$repair ? "repairing" : "no repair"}]]
+utl::info FLW 71 [format "%s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses, worst slew %.1f%% under its limit: %s" \
+  $step $setup_slack $hold_slack $slew_misses $cap_misses $slew_share [expr {$repair ? "repairing" : "no repair"}]]
 if {!$repair} {
   file copy -force $::env(ECO_IN) $::env(ECO_OUT)
   exit

@@ -89,10 +89,23 @@ SDC_SHIFT ?= constraints/tau_engine_shift.sdc
 # placement (trial-07) SLVT alone took the late arrival at SS from 311.0 to
 # 265.5 ps mean and the spread from 77.0 to 67.2 ps; BUFx12f and BUFx16f in
 # the list, and BUFx16f at the root, then to 255.8 and 57.5 ps.
-CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
+# The builder gives every buffer of a tree the root's master. Since release
+# 1.2 it builds only the trunk (the leaf level below, CLOCK_LEAF_*), and on
+# full-08's placement a BUFx12f trunk took 0.035 mW less at TT than a
+# BUFx16f one, with the mean and spread at the tree stage within 1.1 ps
+# (run record power-01).
+CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_SL
 CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 CTS_CLUSTER_SIZE := 20
 CTS_CLUSTER_DIAMETER := 40
+# Leaf level of the tree, built by flow/clock_tools.tcl below each clock
+# gate and group buffer: one buffer for each placement cluster of at most
+# CLOCK_LEAF_SIZE registers within CLOCK_LEAF_SPAN um, on the smallest LVT
+# master whose load limit (fF, pins and estimated wire) its net keeps
+CLOCK_LEAF_BUFFER := BUFx4_ASAP7_75t_L
+CLOCK_LEAF_SIZE := 20
+CLOCK_LEAF_SPAN := 40
+CLOCK_LEAF_MASTERS := BUFx4_ASAP7_75t_L 20 BUFx6f_ASAP7_75t_L 30 BUFx8_ASAP7_75t_L 40 BUFx12f_ASAP7_75t_L 1000
 # Every core_clk clock gate is put on this master before the tree: the
 # ICGx2 that synthesis maps took 88 ps to drive an SRAM's 25 fF clock pin
 CLOCK_GATE_CELL := ICGx5_ASAP7_75t_SL
@@ -131,6 +144,11 @@ TYPICAL_LIBS = $(call corner_libs,TT,$(VTS))
 ECO_SETUP_MARGIN := 10
 ECO_HOLD_MARGIN := 10
 ECO_REPAIR := 1
+# Percent: a functional step whose worst slew, at either corner, lies
+# closer than this to its limit repairs slew to ROUTE_SLEW_MARGIN. On
+# full-08's final database that margin took 14 buffers on 13 nets and left
+# 242.8 ps at the fast corner (319.6 before)
+ECO_SLEW_MARGIN := 10
 # Functional repair rounds at most, each on the route of the one before
 ECO_FUNC_ROUNDS := 3
 # Incremental routes again after a pin without access, before every net is

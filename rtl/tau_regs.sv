@@ -204,22 +204,40 @@ module tau_regs (
   // The count pulses are registered first, because packet_sent and tau_sent
   // follow tau_tready within the cycle and the 32-bit increments would
   // otherwise sit behind the sorter's 380 ps budget.
+  // The 96 counter bits change only on a count pulse or a reset, so they
+  // are clocked through a gate that opens for those cycles alone: clocked
+  // every cycle, they took 0.125 mW at TT in the idle window (power breakdown
+  // of full-08 in the run record power-01).
   logic packet_counted;
   logic tau_counted;
   logic drop_counted;
+  logic counter_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       packet_counted <= 1'b0;
       tau_counted <= 1'b0;
       drop_counted <= 1'b0;
-      event_count <= '0;
-      tau_count <= '0;
-      dropped_beats <= '0;
     end else begin
       packet_counted <= packet_sent;
       tau_counted <= tau_sent;
       drop_counted <= dropped_beat;
+    end
+  end
+
+  tau_clock_gate u_counter_gate (
+    .clk(clk),
+    .enable(reset | packet_counted | tau_counted | drop_counted),
+    .test_enable(scan_enable),
+    .gated_clk(counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
+    if (reset) begin
+      event_count <= '0;
+      tau_count <= '0;
+      dropped_beats <= '0;
+    end else begin
       if (packet_counted) begin
         event_count <= event_count + 32'd1;
       end

@@ -92,29 +92,9 @@ foreach window {full idle} {
   }
 }
 
-# Typical corner, LVT and SLVT
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-suppress_message STA 1212
-suppress_message STA 1140
-foreach vt {LVT SLVT} {
-  foreach name [list AO_${vt}_TT_nldm_211120.lib.gz INVBUF_${vt}_TT_nldm_220122.lib.gz OA_${vt}_TT_nldm_211120.lib.gz \
-      SIMPLE_${vt}_TT_nldm_211120.lib.gz SEQ_${vt}_TT_nldm_220123.lib] {
-    read_liberty $library_dir/asap7sc7p5t_$name
-  }
-}
-set macros {fakeram_32x46 fakeram_256x128}
-foreach macro $macros {
-  read_liberty $library_dir/$macro.lib
-}
-
-read_db $odb
-set block [ord::get_db_block]
-
-# The SDC propagates the clocks once the tree is built, which is when the
-# core_clk port drives no flop or clock gate directly
-set port_loads [lmap iterm [[[$block findBTerm core_clk] getNet] getITerms] { [[$iterm getInst] getMaster] getName }]
-set ::clock_tree_built [expr {[llength $port_loads] > 0 && [lsearch -regexp $port_loads {^(SDF|DFF|ICG)}] < 0}]
-read_sdc constraints/tau_engine_func.sdc
+# Typical corner, LVT and SLVT, the database and the functional SDC
+source [file join [file dirname [info script]] power_design.tcl]
+load_typical_design $odb constraints/tau_engine_func.sdc
 
 set routed 0
 foreach net [$block getNets] {
