@@ -495,8 +495,12 @@ proc build_leaf_level {buffer size span} {
 
 # Each leaf buffer on the smallest master whose drive suits its net's load:
 # masters is a list of master and the most load (fF) it is given, in rising
-# order. The load is read from the timer (pins and estimated wire).
+# order. The load is read from the timer (pins and estimated wire). The
+# clocks are propagated meanwhile: on ideal clock nets the estimate gives
+# no wire, and every leaf net read under 10 fF.
 proc size_leaf_buffers {buffers masters} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
   set scene [sta::cmd_scene]
   set counts [dict create]
   foreach inst $buffers {
@@ -518,6 +522,7 @@ proc size_leaf_buffers {buffers masters} {
     }
     dict incr counts $chosen
   }
+  unset_propagated_clock [all_clocks]
   utl::info FLW 163 "leaf clock buffers by master: $counts"
 }
 

@@ -26,7 +26,6 @@ detailed_placement
 # from the clock ports to the clock gates and group buffers
 set leaf_buffers [build_leaf_level $::env(CLOCK_LEAF_BUFFER) $::env(CLOCK_LEAF_SIZE) $::env(CLOCK_LEAF_SPAN)]
 detailed_placement
-estimate_parasitics -placement
 size_leaf_buffers $leaf_buffers $::env(CLOCK_LEAF_MASTERS)
 detailed_placement
 set trunk_nets [trunk_clock_nets]

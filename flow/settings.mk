@@ -101,11 +101,15 @@ CTS_CLUSTER_DIAMETER := 40
 # Leaf level of the tree, built by flow/clock_tools.tcl below each clock
 # gate and group buffer: one buffer for each placement cluster of at most
 # CLOCK_LEAF_SIZE registers within CLOCK_LEAF_SPAN um, on the smallest LVT
-# master whose load limit (fF, pins and estimated wire) its net keeps
+# master whose load limit (fF, pins and estimated wire) its net keeps. On
+# full-08's placement the leaf nets came to 14 fF (median) and 30 fF at
+# most at global route, where a BUFx4's farthest pin read 50 to 58 ps of
+# slew at TT with 20 to 23 fF (76 ps with 30), against the 60 ps limit on
+# clock slew; BUFx4 is kept to 16 fF.
 CLOCK_LEAF_BUFFER := BUFx4_ASAP7_75t_L
 CLOCK_LEAF_SIZE := 20
 CLOCK_LEAF_SPAN := 40
-CLOCK_LEAF_MASTERS := BUFx4_ASAP7_75t_L 20 BUFx6f_ASAP7_75t_L 30 BUFx8_ASAP7_75t_L 40 BUFx12f_ASAP7_75t_L 1000
+CLOCK_LEAF_MASTERS := BUFx4_ASAP7_75t_L 16 BUFx6f_ASAP7_75t_L 24 BUFx8_ASAP7_75t_L 32 BUFx12f_ASAP7_75t_L 1000
 # Every core_clk clock gate is put on this master before the tree: the
 # ICGx2 that synthesis maps took 88 ps to drive an SRAM's 25 fF clock pin
 CLOCK_GATE_CELL := ICGx5_ASAP7_75t_SL

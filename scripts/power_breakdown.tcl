@@ -64,10 +64,12 @@ set stage_of [dict create]
 set clock_of [dict create]
 set leaf_nets [dict create]
 set sinks_of [dict create]
+set gate_of [dict create]
+set gate_registers [dict create]
 foreach port {core_clk pclk} {
-  set queue [list [list [[$block findBTerm $port] getNet] 0]]
+  set queue [list [list [[$block findBTerm $port] getNet] 0 ""]]
   while {[llength $queue] > 0} {
-    lassign [lindex $queue 0] net below
+    lassign [lindex $queue 0] net below gate
     set queue [lrange $queue 1 end]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -76,7 +78,6 @@ foreach port {core_clk pclk} {
       if {[dict exists $stage_of $name]} continue
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      set output ""
       if {[[$inst getMaster] isBlock]} {
         dict set sinks_of $name macro
         dict set leaf_nets [$net getName] $net
@@ -84,13 +85,17 @@ foreach port {core_clk pclk} {
       } elseif {[regexp {^(SDF|DFF|DLL|DHL)} $master]} {
         if {$pin ni {CLK CLKN}} continue
         dict set sinks_of $name register
+        dict set gate_of $name $gate
+        if {$gate ne ""} {
+          dict incr gate_registers $gate
+        }
         dict set leaf_nets [$net getName] $net
         continue
       } elseif {[string match ICG* $master]} {
         if {$pin ne "CLK"} continue
         set stage [expr {[string match *_clone* $name] ? "gate clone" : "gate"}]
-        set output GCLK
         set next_below 1
+        set next_gate $name
       } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         if {$below} {
           set stage leaf
@@ -102,15 +107,17 @@ foreach port {core_clk pclk} {
           set stage trunk
         }
         set next_below [expr {$below || $stage eq "group"}]
+        set next_gate $gate
       } else {
         set stage mux
         set next_below $below
+        set next_gate $gate
       }
       dict set stage_of $name $stage
       dict set clock_of $name $port
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend queue [list [$out getNet] $next_below]
+          lappend queue [list [$out getNet] $next_below $next_gate]
         }
       }
     }
@@ -129,32 +136,8 @@ proc net_driver_iterm {net} {
   return ""
 }
 
-# Registers behind a gate or not: the stage of the cell that drives the clock pin's net
-set register_gated [dict create]
-foreach inst [$block getInsts] {
-  set name [clean [$inst getName]]
-  if {![dict exists $sinks_of $name] || [dict get $sinks_of $name] ne "register"} continue
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL"} {
-    set clock_pin [$inst findITerm CLKN]
-  }
-  set gated 0
-  set net [$clock_pin getNet]
-  # Walk up through buffers to the first gate or group buffer
-  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
-    set driver [net_driver_iterm $net]
-    if {$driver eq ""} break
-    set driver_name [clean [[$driver getInst] getName]]
-    set stage [expr {[dict exists $stage_of $driver_name] ? [dict get $stage_of $driver_name] : ""}]
-    if {$stage in {gate "gate clone"}} {
-      set gated 1
-      break
-    }
-    if {$stage ne "leaf"} break
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  dict set register_gated $name $gated
-}
+# Registers behind a gate or not: whether the walk from the port passed one
+set register_gated [dict map {name gate} $gate_of { expr {$gate ne ""} }]
 
 # Units of the registers and macros from their names; combinational cells
 # take the unit of the nearest register or macro that they feed (the flat
@@ -259,13 +242,23 @@ dict for {net_name net} $leaf_nets {
 
 # Power of every cell in each window
 set results [dict create]
-set rows {}
+set enable_ratio [dict create]
+# A name as a pattern for get_pins
+proc escape {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
 foreach window {full idle} {
   utl::redirectStringBegin
   read_saif -scope $scope [dict get $activity_files $window]
   set output [utl::redirectStringEnd]
   if {![regexp {Annotated ([0-9]+) pin activities} $output -> annotated] || $annotated == 0} {
     fail "read_saif annotated nothing from [dict get $activity_files $window]"
+  }
+  # Enable ratio of each clock gate: its output's clock edges over its input's
+  dict for {gate count} $gate_registers {
+    set input [lindex [get_property [get_pins "[escape $gate]/CLK"] activity] 0]
+    set output [lindex [get_property [get_pins "[escape $gate]/GCLK"] activity] 0]
+    dict set enable_ratio $window $gate [expr {$input > 0 ? $output / $input : 0.0}]
   }
   foreach cell [get_cells *] {
     set name [clean [get_full_name $cell]]
@@ -376,6 +369,21 @@ set register_units [lsort -unique [lmap key [dict keys $sums full|register*] { l
 foreach unit $register_units {
   if {$unit in {gated free unclocked}} continue
   row "  $unit" "register $unit"
+}
+puts $report "Clock gates by unit: registers behind them, and the share of clock edges that they pass"
+puts $report "(mean over the gates weighted by their registers, from the activity of CLK and GCLK)"
+puts $report [format "  %-34s %6s %9s %9s %9s" unit gates registers "full" idle]
+set by_unit [dict create]
+dict for {gate count} $gate_registers {
+  set unit [expr {[regexp {^(u_[^./]+)[./]} $gate -> unit] ? $unit : "top"}]
+  dict lappend by_unit $unit [list $count [dict get $enable_ratio full $gate] [dict get $enable_ratio idle $gate]]
+}
+foreach unit [lsort [dict keys $by_unit]] {
+  set entries [dict get $by_unit $unit]
+  set registers [tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 0 }]]
+  set full [expr {[tcl::mathop::+ {*}[lmap entry $entries { expr {[lindex $entry 0] * [lindex $entry 1]} }]] / $registers}]
+  set idle [expr {[tcl::mathop::+ {*}[lmap entry $entries { expr {[lindex $entry 0] * [lindex $entry 2]} }]] / $registers}]
+  puts $report [format "  %-34s %6d %9d %8.1f%% %8.1f%%" $unit [llength $entries] $registers [expr {100 * $full}] [expr {100 * $idle}]]
 }
 puts $report "Macros (estimates on abstract models)"
 foreach macro $macros {
