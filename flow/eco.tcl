@@ -174,6 +174,74 @@ proc stacked_cells {cells} {
   return [dict keys $found]
 }
 
+# Drivers of the pins whose slew lies within margin percent of the limit at
+# either corner, each with the next larger master of its family. The
+# resizer, once the incremental global route has started, reads the nets on
+# its own estimate and not the routed SPEF: in full-09's first functional
+# round it repaired 35 cells and left a 23.7 fF net of an INVx1 at 328.3 ps
+# (limit 320) at SS, which the SPEF shows. These drivers are sized up from
+# the SPEF's figures instead.
+proc next_larger_master {master} {
+  if {![regexp {^(.*x)([0-9]+(?:p[0-9]+)?)([a-z]*)_ASAP7_75t_(L|SL)$} $master -> prefix drive suffix vt]} {
+    return ""
+  }
+  set current [string map {p .} $drive]
+  set best ""
+  set best_drive 1e9
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp {^(.*x)([0-9]+(?:p[0-9]+)?)([a-z]*)_ASAP7_75t_(L|SL)$} $name -> other_prefix other_drive other_suffix other_vt]} continue
+      if {$other_prefix ne $prefix || $other_vt ne $vt} continue
+      set value [string map {p .} $other_drive]
+      if {$value <= $current || $value >= $best_drive} continue
+      set barred 0
+      foreach pattern $::env(DONT_USE) {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {$barred} continue
+      set best $candidate
+      set best_drive $value
+    }
+  }
+  return $best
+}
+
+proc slew_drivers {margin} {
+  set found [dict create]
+  foreach corner {slow fast} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -corner $corner -max_count 1000
+    set text [utl::redirectStringEnd]
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin_name limit slew slack]} continue
+      if {$slack >= $margin / 100.0 * $limit} break
+      set pin [get_pins -quiet $pin_name]
+      if {[llength $pin] != 1} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+      }
+      if {[llength $pin] != 1} {
+        utl::warn FLW 80 "slew: pin $pin_name of the report is not found"
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set driver [net_driver $net]
+      if {$driver eq ""} continue
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|DLL|ICG|HB|TIE)} $master]} continue
+      set larger [next_larger_master $master]
+      if {$larger eq ""} continue
+      dict set found [$inst getName] [list $inst $larger]
+    }
+  }
+  return [dict values $found]
+}
+set slew_fixes [expr {$step eq "func" && $repair ? [slew_drivers $::env(ECO_SLEW_MARGIN)] : {}}]
+
 # Cells as routed
 set block [ord::get_db_block]
 set routed [dict create]
@@ -185,6 +253,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
 global_route -start_incremental
+foreach fix $slew_fixes {
+  lassign $fix inst larger
+  utl::info FLW 79 "func: [$inst getName] from [[$inst getMaster] getName] to [$larger getName] for its net's slew"
+  $inst swapMaster $larger
+}
 if {$step eq "func"} {
   repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN) \
     -max_utilization $::env(REPAIR_MAX_UTILIZATION)

@@ -65,8 +65,14 @@ CLOCK_LAYERS := M4-M7
 # size, so that every branch of the tree has the same structure
 CLOCK_GROUP_SIZE := 100
 # um: a group wider than this is split too; 40 made 171 clones and slowed
-# the trunk, with no limit a wide group's far registers came 25 ps late
-CLOCK_GROUP_SPAN := 80
+# the trunk, with no limit a wide group's far registers came 25 ps late.
+# Since the leaf level is a star of leaf buffers below each root, a root's
+# delay to its leaves follows its star's length (correlation 0.83 on
+# full-09's first tree, 20 to 69 ps): on that placement 80 um left 72.1 ps
+# of spread at global route, 60 um 59.3 ps and 50 um 55.4 ps, with 30, 42
+# and 108 balancing buffers; the standard cells took 14.44 mW at full load
+# and 1.58 mW idle at 80 um, 14.46 and 1.61 mW at 60 um (run record power-01)
+CLOCK_GROUP_SPAN := 60
 CLOCK_GROUP_BUFFER := BUFx4_ASAP7_75t_SL
 
 # Scan
