@@ -49,7 +49,17 @@ set margin $::env(CORE_MARGIN)
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set exact_width [expr {($margin + sqrt($margin * $margin + 4.0 * $aspect * $core_area)) / 2.0}]
-set core_width [expr {$site_width * round($exact_width / $site_width)}]
+# The outline was fixed at RTL freeze (CORE_WIDTH); the width that this
+# netlist would take at the planned utilization is only reported. Derived
+# from release 1.2's netlist, whose counter gate added 183 cells, the die
+# came out 27,148 um² against the 27,120 um² of the specification.
+set derived_width [expr {$site_width * round($exact_width / $site_width)}]
+set core_width $::env(CORE_WIDTH)
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+  utl::error FLW 16 "CORE_WIDTH $core_width is not a whole number of $site_width um sites"
+}
+utl::info FLW 15 [format "core width %.3f um, fixed at RTL freeze; this netlist at %.0f%% would take %.3f um" \
+  $core_width [expr {100 * $utilization}] $derived_width]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {round(1000 * $die_width / $aspect) / 1000.0}]
 set core_height [expr {$row_height * floor(($die_height - 2 * $margin) / $row_height)}]

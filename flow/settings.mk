@@ -53,6 +53,9 @@ MIN_BUFFER := BUFx2_ASAP7_75t_L A Y
 CORE_UTILIZATION ?= 54
 CORE_ASPECT := 1.5
 CORE_MARGIN := 2.16
+# um, fixed at RTL freeze from the measured cell area at 54% (doc/plan.rst,
+# Outline): a 201.69 x 134.46 um die
+CORE_WIDTH := 197.37
 MACRO_HALO := 2.0
 TAP_CELL := TAPCELL_ASAP7_75t_L
 TAP_DISTANCE := 25
