@@ -906,7 +906,7 @@ because scan_enable deselects it, and it gets the same one-period bound.
 Clock gating
 ------------
 
-The engine has 82 ``tau_clock_gate`` instances on the kit's ICG cell, each
+The engine has 83 ``tau_clock_gate`` instances on the kit's ICG cell, each
 at the root of its branch, with the test enable tied to scan_enable. The
 flop counts below are from the elaborated RTL.
 
@@ -973,18 +973,22 @@ flop counts below are from the elaborated RTL.
        load
      - 396
    * - ``tau_regs``
-     - 1
-     - an access or a finished weight write
-     - 100
+     - 2
+     - an access or a finished weight write; a count pulse of one of the
+       three event counters
+     - 100, 96
    * - ``tau_apb_if``
      - 1
      - a request, an answer or a time-out
      - 77
 
-About 375 flops run free, 3% of the total: the control state machines and
-valid bits, the sequencer's operation registers and the array's control
-pipeline, the 96 counter bits, the synchronizers and the APB handshake and
-wait counter. In an empty slot their inputs are constant and every gated
+About 280 flops run free, under 3% of the total: the control state
+machines and valid bits, the sequencer's operation registers and the
+array's control pipeline, the counters' pulse registers, the synchronizers
+and the APB handshake and wait counter. The 96 counter bits ran free up to
+release 1.1 and took 0.125 mW at TT in both windows; since release 1.2
+they are clocked only in a cycle that counts or resets them (the power
+breakdown in the run record power-01). In an empty slot their inputs are constant and every gated
 branch gets no edge. Because the gates sit high in the tree, hold between a
 gated branch and the free-running flops must be checked at both corners.
 

@@ -162,3 +162,26 @@ and macros (3,898.5 um² of macros come on top).
      - 0 (router and deck), routing, drc and lvs clean
      - 10,478
      - ``full-08.rst``
+   * - power-01
+     - power breakdown of full-05 (rebuilt), full-06 and full-08; clock
+       tree stage (three builds on full-08's placement, one to global
+       route) and the group span on full-09's placement (two builds to
+       global route) (branch dev12)
+     - +9.9 and +10.3 at global route
+     - 0
+     - not run
+     - 0
+     - not run
+     - not measured
+     - ``power-01.rst``
+   * - full-09
+     - rebuilt from a fresh clone to GDS and whole sign-off (branch dev12),
+       not signed off
+     - +16.5
+     - 0
+     - +9.2 (shift, FF)
+     - 0
+     - 0 (router and deck), routing, drc and lvs clean; one data pin at
+       328.3 ps (limit 320); die 27,148 um² (at most 27,120)
+     - 10,194
+     - ``full-09.rst``
