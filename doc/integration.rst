@@ -10,7 +10,7 @@ macros. Its ports, registers and resets are specified in the Inkberry-TAU
 interface, and its function and timing in the Inkberry-TAU engine plan.
 
 These notes are for the chip team that places the block. The layout figures
-come from run ``full-08``, the release 1.1 run, built from a fresh clone
+come from run ``full-10``, the release 1.2 run, built from a fresh clone
 with an empty build folder through GDS and sign-off (see Known limits),
 unless a table names another run. The
 floorplan and pins are the same in every run since ``full-02``.
@@ -31,17 +31,17 @@ route around it.
      - Run
    * - die (abstract size)
      - 201.69 x 134.46 um, 27,119 um²
-     - ``full-08``
+     - ``full-10``
    * - core
      - 197.37 x 130.14 um, 2.16 um inside the die edge
-     - ``full-08``
+     - ``full-10``
    * - signal pins
      - 237, on M4, M5 and M6
-     - ``full-08``
+     - ``full-10``
    * - power pins
      - VDD and VSS straps on M9 over the full height, with M8 ends on the
        west and east edges
-     - ``full-08``
+     - ``full-10``
 
 Candidates enter on the west edge, taus leave on the east edge, and APB,
 clocks, resets and scan sit on the south edge. The north edge has no signal
@@ -164,7 +164,7 @@ the block's output timing from the Liberty views.
 
 The inside figures are the period less the outside budget and the 30 ps
 setup uncertainty. Port skew, the spread of clock arrival at the port
-registers, is 18.1 ps at SS in ``full-08``.
+registers, is 24.0 ps at SS in ``full-10``.
 
 Clocks
 ------
@@ -179,17 +179,17 @@ Clocks
    * - core_clk
      - 941 ps (1.0625 GHz), 10 ns in scan shift
      - the core and both streams
-     - 226 to the registers, 202 to the macros (``full-08``)
+     - 232 to the registers, 203 to the macros (``full-10``)
    * - pclk
      - 10 ns (100 MHz)
      - the APB interface, through ``tau_clock_mux``
-     - 142 (``full-08``)
+     - 150 (``full-10``)
 
 The two clocks are asynchronous and need no phase relation. Only the APB
 handshake and the resets cross between them, through two-flop
-synchronizers. Register arrivals of core_clk spread from 209 to 256 ps at
-SS in ``full-08`` (mean of early and late arrival), and sign-off reports a
-clock skew of 46.1 ps; the SRAM clock pins lead the registers by 24.6 ps. The chip's
+synchronizers. Register arrivals of core_clk spread from 210 to 265 ps at
+SS in ``full-10`` (mean of early and late arrival), and sign-off reports a
+clock skew of 55.2 ps; the SRAM clock pins lead the registers by 29.4 ps. The chip's
 tree should treat the core_clk and pclk pins as sinks with the insertion
 delays above. In scan shift ``tau_clock_mux`` puts the
 APB interface on core_clk, and pclk is not used.
@@ -338,17 +338,17 @@ drop to those pins adds to it. The chip's budget must allow for both.
      - Mean drop
      - Run
    * - VDD
-     - 52.4 mW
-     - 74.8 mA
+     - 49.4 mW
+     - 70.6 mA
      - 11.4 mV (1.62%)
      - 1.1 mV (``full-02``)
-     - ``full-08``, sign-off
+     - ``full-10``, sign-off
    * - VSS
-     - 52.4 mW
-     - 74.8 mA
+     - 49.4 mW
+     - 70.6 mA
      - 11.8 mV (1.69%)
      - 1.0 mV (``full-02``)
-     - ``full-08``, sign-off
+     - ``full-10``, sign-off
 
 The target is at most 3% per rail inside the block. The drop analysis
 counts 1.2 mW for each bank macro and 4.5 mW for each weight macro at full
@@ -359,7 +359,7 @@ Power
 
 The cooling budget assumes that an empty slot (clocks running, no event in
 flight, APB quiet) draws little power. The engine holds its idle
-standard-cell power under 15% of full load with 82 clock gates at the roots
+standard-cell power under 15% of full load with 83 clock gates at the roots
 of their branches, and every SRAM macro behind a gate of its own that opens
 only for an access.
 
@@ -371,17 +371,17 @@ only for an access.
      - Idle (mW)
      - Run
    * - standard cells
-     - 17.55
-     - 2.34 (13.3%)
-     - ``full-08``, own power report
+     - 14.60
+     - 1.63 (11.2%)
+     - ``full-10``, own power report
    * - macros, Liberty only (estimate)
      - 6.36
      - 2.32
-     - ``full-08``, own power report
+     - ``full-10``, own power report
    * - whole block, macros at the full-rate allowance (estimate)
-     - 52.4, of which 34.8 macros
+     - 49.4, of which 34.8 macros
      - not run
-     - ``full-08``, sign-off
+     - ``full-10``, sign-off
 
 Both runs are at TT with the activity of the testbench's workload run on
 the netlist of the final database. Full load is 12 events at one per 1,062
@@ -482,12 +482,13 @@ paths' full-load power, so the idle ratio errs high.
 Known limits
 ------------
 
-``full-08``, release 1.1, is signed off (SIGNOFF PASS, 28 checks):
-functional setup +16.8 ps at SS, hold +7.8 ps at FF in the functional and
-the shift mode, no slew or capacitance miss, and routing, DRC and LVS
-clean. It was built from a fresh clone with an empty ``build/``. Its power
-at TT is 2.3 mW over release 1.0's (``full-05``, 50.1 mW), from its clock
-tree, and the README lists what stays open.
+``full-10``, release 1.2, is signed off (SIGNOFF PASS, 28 checks):
+functional setup +16.4 ps at SS, hold +9.6 ps at FF in the functional and
+the shift mode, no slew or capacitance miss (the worst slew 280.2 ps at FF
+against 320), and routing, DRC and LVS clean. It was built from a fresh
+clone with an empty ``build/``. Its power at TT is 49.4 mW, under release
+1.0's 50.1 mW (``full-05``) and release 1.1's 52.4 mW (``full-08``), and the
+README lists what stays open.
 
 DRC ran the kit's deck, and LVS traced metal and vias only, because the kit
 has no LVS deck. The macros are black boxes in both. The fakeram views are

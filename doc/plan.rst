@@ -1006,21 +1006,38 @@ the abstract fakeram model and are estimates.
 Clock tree
 ----------
 
-The tree is built by OpenROAD's tree builder after detailed placement, with
-the clock wires estimated on M5 (the platform's default of 51 ohm/um
-overbuilds the tree), and routed on M4 to M7. Its structure was chosen from
-the branch reports of ``full-05`` and ``full-06`` and the tree builds of
-``trial-06`` and ``trial-07``:
+The tree is built after detailed placement, with the clock wires estimated
+on M5 (the platform's default of 51 ohm/um overbuilds the tree), and routed
+on M4 to M7. Its structure was chosen from the branch reports of
+``full-05`` and ``full-06``, the tree builds of ``trial-06`` and
+``trial-07``, and, for release 1.2, the power breakdown and tree builds of
+``power-01`` and the runs ``full-09`` and ``full-10``:
 
 * **Clock groups before scan stitching.** Each clock gate with more than
-  100 registers, or with registers spread over more than 80 um, is cloned
-  by placement cluster (77 clones of the 82 gates), and the free-running
-  registers go behind clock buffers in groups of the same size (7 on
-  core_clk, 1 on the APB clock behind the test clock mux). Every branch
-  below the trunk is then one cell and a subtree of at most 100 registers.
-  The scan chains are stitched group by group, so that a link's two flops
-  share their clock path below the trunk: ``full-05`` had 4,245 links
-  between branches, of which 3,377 needed a hold cell; ``full-06`` 334.
+  100 registers, or with registers spread over more than 60 um, is cloned
+  by placement cluster, and the free-running registers go behind clock
+  buffers in groups of the same size (one group on the APB clock behind
+  the test clock mux). Every branch below the trunk is then one cell, a
+  gate or a group buffer. The scan chains are stitched group by group, so
+  that a link's two flops share their clock path below the trunk:
+  ``full-05`` had 4,245 links between branches, of which 3,377 needed a
+  hold cell; ``full-06`` 334. The span was 80 um up to release 1.1; with
+  the leaf level below, a root's delay to its leaves follows the length of
+  its star of leaf buffers, and 60 um took the spread at global route from
+  72.1 to 59.3 ps on ``full-09``'s placement (``power-01``).
+* **The leaf level by script.** Below each gate and group buffer the flow
+  places one leaf buffer for each placement cluster of at most 20
+  registers within 40 um, at the cluster's centroid, in LVT, on the
+  smallest of BUFx4, BUFx6f, BUFx8 and BUFx12f whose load limit (16, 24
+  and 32 fF, read with the clocks propagated) the net keeps. The SRAM
+  clock pins stay on their gates. Up to release 1.1 the tree builder built
+  these levels too and gave every buffer the root buffer's master: 1,137
+  BUFx16f SLVT buffers below the gates took 4.2 of the 5.19 mW of
+  ``full-08``'s clock network at TT.
+* **The trunk by the builder.** The tree builder builds only the nets from
+  the clock ports to the gates and group buffers, with a BUFx12f SLVT root
+  (its 30 trunk buffers take the root's master), so that the insertion
+  delay stays within its 280 ps.
 * **No balancing by the builder.** Its latency balancing padded every
   gated tree with delay buffers on the trunk up to the slowest one (77 ps of
   ``full-05``'s 345 ps) and hung the free-running registers on a 12-deep
@@ -1028,11 +1045,8 @@ the branch reports of ``full-05`` and ``full-06`` and the tree builds of
   the builder's dummy loads; the flow then gives each clock group that
   arrives more than 12 ps before the median of its clock one BUFx2 at its
   clock input, a pass at a time.
-* **Cells.** Every core_clk gate is an ICGx5 (the ICGx2 that synthesis maps
-  took 88 ps to drive an SRAM's clock pin). The tree's buffers, gates and
-  balancing buffers are SLVT, with BUFx16f as root and tree buffer: in
-  ``full-06``'s LVT tree the trunk took 197 ps of the mean in stages of 35
-  to 54 ps. This costs clock power (``trial-07``).
+* **Cells.** Every core_clk gate is an ICGx5 SLVT (the ICGx2 that
+  synthesis maps took 88 ps to drive an SRAM's clock pin).
 
 After the tree the SDC is read again with ``::clock_tree_built`` set, so
 that the clocks are propagated and the port budgets count from the mean
@@ -1043,15 +1057,16 @@ the functional mode leaves out. Each new hold cell is made the shortest of
 HB1 to HB4 that keeps its path's margin.
 
 SRAM clock lead. The plan aimed the SRAM clock pins 60 ps ahead of the
-registers, to cover the macros' input hold. The SRAM gates now hang on the
-trunk like the other gates, and the macros lead by the gate's speed alone:
-24.6 ps at the mean in ``full-08``. Moving the gates to trunk taps 60 ps
-earlier loaded the upper trunk and made every register 16 ps later, with
-the spread growing from 82 to 110 ps (``trial-06``). The macro inputs take
-336 hold cells instead (the class "into an SRAM input" of
-``full-08``'s record).
+registers, to cover the macros' input hold. The SRAM gates hang on the
+trunk like the other gates and drive their macro directly, so the macros
+lead by about the leaf level's delay: 29.4 ps at the
+mean in ``full-10`` (24.6 ps in release 1.1). Moving the gates to trunk
+taps 60 ps earlier loaded the upper trunk and made every register 16 ps
+later, with the spread growing from 82 to 110 ps (``trial-06``). The macro
+inputs take 406 hold cells instead (the class "into an SRAM
+input" of ``full-10``'s record).
 
-The clock arrivals of ``full-08``, the release 1.1 run, at SS in the
+The clock arrivals of ``full-10``, the release 1.2 run, at SS in the
 functional mode from its routed database and sign-off's extraction (mean of
 early and late arrival, ``scripts/clock_branches.tcl``):
 
@@ -1067,28 +1082,79 @@ early and late arrival, ``scripts/clock_branches.tcl``):
    * - core_clk
      - registers
      - 10,557
-     - 209.4
-     - 226.1
-     - 255.5
+     - 209.7
+     - 232.4
+     - 264.9
    * - core_clk
      - SRAM macros
      - 18
-     - 191.1
-     - 201.5
-     - 210.5
+     - 187.8
+     - 203.0
+     - 213.0
    * - pclk
      - registers
      - 87
-     - 138.7
-     - 141.5
-     - 143.6
+     - 148.3
+     - 150.3
+     - 152.2
 
-Of the registers' mean the trunk takes 151.5 ps, the gate 28.1 ps and the
-subtree below it 44.9 ps. The register branches' means (the free-running
-registers, each lane group, the other gates by unit) lie 20.3 ps apart, and
-sign-off reports 46.1 ps of clock skew. The tree costs clock power: 5.19 mW
-of the 52.4 mW at TT (4.07 mW with ``full-06``'s LVT tree), which the
-README lists as open.
+The register branches' means (the free-running registers, each lane
+group, the other gates by unit) lie 20.1 ps apart, and sign-off reports
+55.2 ps of clock skew and 232.5 ps of latency, against at most 60 and
+280 ps. The clock network takes 2.47 mW of the 49.4 mW at TT (5.19 mW in
+release 1.1), 1.28 mW of it the 632 leaf buffers.
+
+Power
+-----
+
+Power is read at TT with the activity of the workload's gate-level run on
+the final database's netlist (``scripts/power_report.sh``, the own power
+report; sign-off's power check reads the same workload), in a full-load
+window (12 events at one per 1,062 cycles) and an idle window (5,200 ns of
+empty slots). ``scripts/power_breakdown.tcl`` breaks the standard cells'
+figure down by part. Release 1.2 holds the standard cells at or under
+release 1.0's figures and the total under 50.1 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at TT
+     - release 1.0 (``full-05``)
+     - release 1.1 (``full-08``)
+     - release 1.2 (``full-10``)
+   * - total power (sign-off)
+     - 50.1 mW
+     - 52.4 mW
+     - 49.4 mW
+   * - standard cells, full load / idle
+     - 15.235 / 1.762 mW
+     - 17.549 / 2.339 mW
+     - 14.595 / 1.629 mW
+   * - idle share of full load
+     - 11.6%
+     - 13.33%
+     - 11.16% (at most 15%)
+   * - clock network, full load / idle
+     - 2.853 / 1.129 mW
+     - 5.189 / 1.711 mW
+     - 2.468 / 1.125 mW
+   * - registers, full load / idle
+     - 4.804 / 0.524 mW
+     - 4.818 / 0.522 mW
+     - 4.738 / 0.397 mW
+   * - combinational logic, full load / idle
+     - 7.503 / 0.106 mW
+     - 7.527 / 0.105 mW
+     - 7.375 / 0.107 mW
+
+The logic is 7.4 mW, 5.8 mW of it the network array's; every gate is shut
+in an empty slot, so the idle figure is the clock network that runs free
+(the trunk, the gates' clock pins, the balancing buffers, the free-running
+groups), the 284 free-running registers and leakage. The macros add
+6.36 mW at full load and 2.32 mW idle on their Liberty views, and
+sign-off's total counts them at the full-rate allowance (34.8 mW); both are
+estimates on abstract models. The causes of release 1.1's rise and the
+changes of release 1.2 are in the run records ``power-01`` and ``full-10``.
 
 Scan
 ----
@@ -1643,8 +1709,8 @@ Our own checks each have a fault script that must see them fail.
 
 Sign-off compares the final netlist register by register twice, in
 functional mode. Against the synthesised netlist every compare point is
-proved. Against the RTL the comparison is not a full proof: in ``full-08``
-279 of its 33,289 compare points (274 in ``full-05``), the MAC lanes'
+proved. Against the RTL the comparison is not a full proof: in ``full-10``
+273 of its 33,289 compare points (279 in ``full-08``, 274 in ``full-05``), the MAC lanes'
 ``pair_product`` and ``l4_partial`` bits, which synthesis restructures,
 were not proved and rest on 64 random runs of 20,000 cycles, with no
 difference found.

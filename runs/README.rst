@@ -185,3 +185,14 @@ and macros (3,898.5 um² of macros come on top).
        328.3 ps (limit 320); die 27,148 um² (at most 27,120)
      - 10,194
      - ``full-09.rst``
+   * - full-10
+     - rebuilt from a fresh clone to GDS and whole sign-off, signed off
+       (release 1.2)
+     - +16.4
+     - 0
+     - +9.6 (both modes, FF)
+     - 0
+     - 0 (router and deck), routing, drc and lvs clean; the ECO's router
+       reported 1,031 markers that sign-off did not find
+     - 10,178
+     - ``full-10.rst``

@@ -8,93 +8,104 @@ packet of tau candidates per event. It is built flat on ASAP7 at 1.0625 GHz
 (core_clk 941 ps) with 16 candidate bank macros and 2 weight macros, from
 hand-written SystemVerilog through our own Yosys and OpenROAD scripts.
 
-![Routed layout of full-08 with the unit legend](runs/full-08_layout.png)
+![Routed layout of full-10 with the unit legend](runs/full-10_layout.png)
 
-The routed block of run `full-08`, 201.7 by 134.5 um. Every standard cell is
+The routed block of run `full-10`, 201.7 by 134.5 um. Every standard cell is
 coloured by its unit (by name, clock gate or the registers its logic feeds),
 with the area shares in the legend; the macros are grey.
 
-**Release 1.1.** The figures of this README come from run `full-08`, built
+**Release 1.2.** The figures of this README come from run `full-10`, built
 from a fresh clone with an empty `build/` by `make signoff THREADS=8` at
-commit `82b88f6`, whose flow this release holds unchanged: the clock work
-of this release (clock groups made before scan stitching and chains
-stitched group by group, a tree in SLVT built without the builder's
-balancing and balanced by group, shorter hold cells, an ECO that repairs
-again on its own route). It is signed off: **SIGNOFF PASS** (28 checks
-passed, none open, `signoff/pending` empty), with the own checks passing 7
-of 7 and the hand-off views reading back with 60 checks passing and none
-failing. Functional setup is +16.8 ps at SS (TNS 0), hold +7.8 ps at FF in
-both modes, with no slew or capacitance miss and routing, DRC and LVS
-clean. The record is `runs/full-08.rst`. The release run, `signoff run
-signoff/tau_engine.toml -D flow=build/full08/flow --release` at commit
-`83aef83` (the commit that lands these figures and `runs/signoff.csv`),
-gave **SIGNOFF PASS** (29 checks passed, the record check comparing 20
-figures with `runs/signoff.csv`; not applicable: frozen, antenna, rebuilt,
-levels, faults). What stays open is listed under Open items and known
-weaknesses below.
+commit `31d9248`, whose flow this release holds unchanged: the power work
+of this release (the clock tree's leaf level built by script in LVT and
+sized from its loads, the tree builder on the trunk alone, clock groups
+within 60 um, the event counters behind a clock gate of their own, an ECO
+that reads the routed parasitics for each corner and sizes up the drivers
+of nets near the slew limit, and the die fixed at its RTL-freeze outline).
+It is signed off: **SIGNOFF PASS** (28 checks passed, none open,
+`signoff/pending` empty), with the own checks passing 7 of 7 and the
+hand-off views reading back with 60 checks passing and none failing.
+Functional setup is +16.4 ps at SS (TNS 0), hold +9.6 ps at FF in both
+modes, the worst data slew 280.2 ps at FF (12.4% under the limit), and
+routing, DRC and LVS clean.
+The record is `runs/full-10.rst`, and the power breakdown that chose the
+changes is `runs/power-01.rst`. What stays open is
+listed under Open items and known weaknesses below.
+
+**Release 1.1** is commit `e81c823` (flow of commit `82b88f6`), from run
+`full-08` (record `runs/full-08.rst`): SIGNOFF PASS with 28 checks, and 29
+in its release run at commit `83aef83`.
 
 **Release 1.0** is commit `a74842c`, from run `full-05` (`make signoff
 FLOW_DIR=build/full05/flow THREADS=8` with the flow of commit `5fb732e`,
 record `runs/full-05.rst`): SIGNOFF PASS with 28 checks, and 29 in its
 release run.
 
-| Figure | Release 1.0 (`full-05`) | Release 1.1 (`full-08`) | Target of 1.1 | |
-|---|---|---|---|---|
-| core_clk skew at SS, func (register clock pins) | 119.6 ps | 46.1 ps (sign-off's clock skew, the same figure) | at most 60 ps | met |
-| Insertion delay at SS (mean, sign-off's latency) | 344.8 ps | 226.2 ps | at most 280 ps | met |
-| Spread of branch means (free-running, each lane group, other gates by unit) | not measured by unit; 102.3 ps by gate (`runs/trial-06.rst`) | 20.3 ps; 38.6 ps by gate and clone | at most 30 ps | met by unit |
-| The same with the SRAM pins less the plan's 60 ps lead | about 108 ps | 48.3 ps | at most 30 ps | missed: the lead is 24.6 ps, see below |
-| Hold cells in the final database | 4,703 | 1,210, by class in `runs/full-08.rst` | at most 2,400 | met |
-| Setup at SS, func (sign-off) | +3.9 ps | +16.8 ps, TNS 0 | at least +10 ps | met |
-| Hold, func and shift, SS TT FF | +8.0 ps worst | +7.8 ps worst (FF) | no negative slack | met |
-| SRAM clock lead at the mean | about 34 ps | 24.6 ps | 60 ps, or the plan changed with the reason from a run | plan changed (`doc/plan.rst`, Clock tree) |
-| Total power at TT (sign-off) | 50.1 mW | 52.4 mW | not above 1.0 | missed, see below |
-| Standard cells at TT, full load and idle (own report) | 15.235 and 1.762 mW, 11.6% | 17.549 and 2.339 mW, 13.33% | idle at most 15% | met |
-| Clock slew at TT, port skew of core_clk | 48.0 ps, 34.9 ps | 49.3 ps, 18.1 ps | at most 60 ps, 47.05 ps | met |
+| Figure | Release 1.0 (`full-05`) | Release 1.1 (`full-08`) | Release 1.2 (`full-10`) | Target of 1.2 | |
+|---|---|---|---|---|---|
+| Total power at TT (sign-off) | 50.1 mW | 52.4 mW | 49.4 mW | at most 50.1 mW | met |
+| Standard cells at TT, full load (own report) | 15.235 mW | 17.549 mW | 14.595 mW | at most 15.235 mW | met |
+| Standard cells at TT, idle (own report) | 1.762 mW (11.6%) | 2.339 mW (13.33%) | 1.629 mW (11.16%) | at most 1.762 mW and 15% | met |
+| Clock network power at TT | 2.85 mW (`power-01`) | 5.19 mW | 2.47 mW; by stage in `runs/full-10.rst` | reported, by stage | met |
+| core_clk skew at SS, func (sign-off) | 119.6 ps | 46.1 ps | 55.2 ps | at most 60 ps | met |
+| Insertion delay at SS (mean, sign-off's latency) | 344.8 ps | 226.2 ps | 232.5 ps | at most 280 ps | met |
+| Hold cells in the final database | 4,703 | 1,210 | 963, by class in `runs/full-10.rst` | at most 2,400 | met |
+| Setup at SS, func (sign-off) | +3.9 ps | +16.8 ps, TNS 0 | +16.4 ps, TNS 0 | at least +10 ps | met |
+| Hold, func and shift, SS TT FF | +8.0 ps worst | +7.8 ps worst (FF) | +9.6 ps worst (FF) | no negative slack | met |
+| Worst data slew (sign-off) | 292.8 ps at FF | 319.6 ps at FF | 280.2 ps at FF, 277.8 at SS | at most 304 ps at every corner | met |
+| Clock slew at TT, port skew of core_clk | 48.0 ps, 34.9 ps | 49.3 ps, 18.1 ps | 55.6 ps, 24.0 ps | at most 60 ps, 47.05 ps | met |
+| Branch means apart by unit; by gate and clone | not measured by unit | 20.3 ps; 38.6 ps | 20.1 ps; 39.5 ps | reported | |
+| SRAM clock lead at the mean | about 34 ps | 24.6 ps | 29.4 ps | the plan's figure | kept, see below |
 
 The branch figures come from `scripts/clock_branches.tcl` on each run's
 final database and sign-off's extraction (func, SS, mean of early and late
-arrival). Release 1.1 keeps everything that 1.0 passes.
+arrival), and the power by part from `scripts/power_breakdown.tcl` on the
+final database with the run's own workload activity. Release 1.2 keeps
+everything that 1.1 passes.
 
 **RTL freeze.** The RTL is frozen at the commit that declares it in this
 README. The last change (per-lane load controls on the lane group's gated
 clock) came from the trial-04 placement and the first clock tree. From here
-an RTL change needs a reason from a report, a review or a failing test. At
+an RTL change needs a reason from a report, a review or a failing test.
+Release 1.2 changed one module for power, from the power breakdown of
+`runs/power-01.rst`: `tau_regs` clocks its 96 event-counter bits through a
+clock gate of their own, which opens on a count pulse or reset; the outline
+stays the one fixed at freeze (the flow's `CORE_WIDTH`). At
 freeze the scan-swapped netlist has 9,972 um² of standard cells and the
 macros 3,898.5 um², which at 54% starting utilization gives a 3:2 die of
 201.69 by 134.46 um with a core of 197.37 by 130.14 um.
 
 ## Targets
 
-Figures come from run `full-08`, built from a fresh clone with an empty
-`build/` by `make signoff THREADS=8` at commit `82b88f6`.
+Figures come from run `full-10`, built from a fresh clone with an empty
+`build/` by `make signoff THREADS=8` at commit `31d9248`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained rate | one event per 1,062 cycles | 768 cycles per event back to back (bench), 776 steady state by the model of the schedule | bench `test=workload` |
 | Fetch bound | 4 cycles or fewer from any bank | 4 cycles on every bank | `tb/tau_fetch_bound_tb.sv` |
 | Placed setup at SS with scan, gates, 5% OCV, 30 ps | WNS no worse than -47 ps (trial goal) | met, worst slack +14.1 ps | `trial-04` |
-| Routed setup, func, SS TT FF | no negative slack | met, +16.8 ps at SS (TNS 0), +151.6 TT, +216.0 FF | `full-08`, sign-off |
-| Routed hold, func, SS TT FF | no negative slack | met, +33.5, +17.5, +7.8 ps | `full-08`, sign-off |
-| Routed hold, shift, SS TT FF | no negative slack | met, +19.0, +15.5, +7.8 ps | `full-08`, sign-off |
-| Slew, capacitance, fanout | Liberty and SDC limits | met, worst slew 319.6 ps at FF (limit 320), capacitance 17.1 of 23.0 fF | `full-08`, sign-off |
-| Clock slew at TT | at most 60 ps | 49.3 ps | `full-08`, sign-off |
-| Clock skew, insertion delay (SS) | reported | 46.1 ps, 226.2 ps | `full-08`, sign-off |
-| Port skew | within 5% of the period (47 ps) | 18.1 ps | `full-08`, sign-off |
-| Hold cells | reported | 1,210 HB delay cells (1,208 before the ECO), by class in `runs/full-08.rst` | `full-08` |
-| Routing, DRC, LVS | clean | clean: 0 of 71,667 nets open, 0 shorts, 0 DRC markers of 258 rules, LVS 7 of 7 | `full-08`, sign-off |
-| Equivalence | final netlist equal to synthesis and RTL | passed: 101 outputs, 10,662 registers and 1,142 macro inputs proved equal to the synthesised netlist. The comparison with the RTL passed but is not a full proof: 279 of its 33,289 compare points (the MAC lanes' `pair_product` and `l4_partial` bits) were not proved and rest on 64 random runs of 20,000 cycles | `full-08`, sign-off |
-| Gate-level bench | the bench passes on the netlists | passed | `full-08`, sign-off |
-| Static IR drop | at most 3% per rail | 1.62% VDD, 1.69% VSS (11.8 mV) | `full-08`, sign-off |
-| Power at TT | reported | 52.4 mW, 34.8 mW of it the macros' full-rate estimates, 5.19 mW the clock network | `full-08`, sign-off |
-| Die area | at most 27,120 um² | 27,119 um² (201.69 x 134.46 um) | `full-08`, sign-off |
-| Cells and utilization | reported | 70,547 standard cells, 10,478 um², 56.4% | `full-08` |
-| SLVT share | at most 32% of cells | 4.6% (3,270 of 70,547) | `full-08`, own script |
-| Scan chains | 8 chains within 10%, each shifts | 1,330 and 1,331 flops, all 8 shift in the gate-level run | `full-08`, own script |
-| Outline and starting utilization | 3:2, 54% | 201.69 x 134.46 um die, 54.0% | `full-08`, own script |
-| Idle power | at most 15% of full load (standard cells, TT) | 13.33% (2.339 mW against 17.549 mW) | `full-08`, `make views` |
-| Mutants | 85% of 30, 70% of 20 in control | passed, 28 of 30 and 19 of 20 (see below) | `full-08`, sign-off |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | `full-08`, sign-off |
+| Routed setup, func, SS TT FF | no negative slack | met, +16.4 ps at SS (TNS 0), +147.5 TT, +212.0 FF | `full-10`, sign-off |
+| Routed hold, func, SS TT FF | no negative slack | met, +25.9, +16.3, +9.6 ps | `full-10`, sign-off |
+| Routed hold, shift, SS TT FF | no negative slack | met, +13.4, +10.9, +9.6 ps | `full-10`, sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | met, worst slew 280.2 ps at FF (limit 320), capacitance 16.5 of 23.0 fF | `full-10`, sign-off |
+| Clock slew at TT | at most 60 ps | 55.6 ps | `full-10`, sign-off |
+| Clock skew, insertion delay (SS) | reported | 55.2 ps, 232.5 ps | `full-10`, sign-off |
+| Port skew | within 5% of the period (47 ps) | 24.0 ps | `full-10`, sign-off |
+| Hold cells | reported | 963 HB delay cells, by class in `runs/full-10.rst` | `full-10` |
+| Routing, DRC, LVS | clean | clean: 0 of 70,947 nets open, 0 shorts, 0 DRC markers of 258 rules, LVS 7 of 7 | `full-10`, sign-off |
+| Equivalence | final netlist equal to synthesis and RTL | passed: 101 outputs, 10,662 registers and 1,142 macro inputs proved equal to the synthesised netlist. The comparison with the RTL passed but is not a full proof: 273 of its 33,289 compare points (the MAC lanes' `pair_product` and `l4_partial` bits) were not proved and rest on 64 random runs of 20,000 cycles | `full-10`, sign-off |
+| Gate-level bench | the bench passes on the netlists | passed | `full-10`, sign-off |
+| Static IR drop | at most 3% per rail | 1.62% VDD, 1.69% VSS (11.8 mV) | `full-10`, sign-off |
+| Power at TT | reported | 49.4 mW, 34.8 mW of it the macros' full-rate estimates, 2.47 mW the clock network | `full-10`, sign-off |
+| Die area | at most 27,120 um² | 27,119 um² (201.69 x 134.46 um) | `full-10`, sign-off |
+| Cells and utilization | reported | 69,827 standard cells, 10,178 um², 55.2% | `full-10` |
+| SLVT share | at most 32% of cells | 3.2% (2,223 of 69,827) | `full-10`, own script |
+| Scan chains | 8 chains within 10%, each shifts | 1,330 and 1,331 flops, all 8 shift in the gate-level run | `full-10`, own script |
+| Outline and starting utilization | 3:2, 54% | 201.69 x 134.46 um die, 54.07% | `full-10`, own script |
+| Idle power | at most 15% of full load (standard cells, TT) | 11.16% (1.629 mW against 14.595 mW) | `full-10`, `make views` |
+| Mutants | 85% of 30, 70% of 20 in control | passed, 28 of 30 and 19 of 20 (see below) | `full-10`, sign-off |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | `full-10`, sign-off |
 
 The design is flat, so it has one level and sign-off's timing is its flat
 timing; no flat-timing script of our own is needed. The SDC sets no
@@ -105,39 +116,42 @@ needed either; sign-off's clock check reads the clock-pin slew.
 
 Nothing is in `signoff/pending`. These stay open, each with its reason:
 
-- Total power at TT is 52.4 mW, 2.3 mW over release 1.0's 50.1 mW: the
-  target of not above 1.0 is missed in all three full runs of this work
-  (`full-06` 51.3 mW with an LVT tree, `full-07` 52.9 mW, `full-08`
-  52.4 mW; `full-06` was not signed off). The cause is the clock network
-  (5.19 mW against 4.07 mW in `full-06`): the SLVT cells and the BUFx16f
-  that the tree builder takes for every stage, chosen for 226 ps of
-  insertion and 46 ps of skew, and the subtrees of the 77 clock gate clones.
-  No tree build on `full-06`'s placement was both faster and lower in clock
-  power than `full-06`'s own (`runs/trial-07.rst`). The idle ratio stays
-  within its limit (13.33%).
-- The SRAM clock pins lead the registers by 24.6 ps at the mean, not the
-  60 ps that the plan first set; the plan now gives the lead that the gate's
-  speed yields, with its reason (`doc/plan.rst`, Clock tree): trunk taps
-  60 ps earlier made every register 16 ps later (`runs/trial-06.rst`). The
-  macro inputs take 336 hold cells instead, and the spread of branch means
-  with the SRAM pins less a 60 ps lead is 48.3 ps, over the 30 ps aimed at.
+- Power: every power target of release 1.2 is met (49.4 mW against
+  release 1.0's 50.1 mW; standard cells 14.595 mW at full load and
+  1.629 mW idle). The margin is 0.7 mW. The data path was not touched:
+  `u_mac_array`'s logic and registers are 5.8 and 3.5 mW of the 14.6 mW
+  (`runs/power-01.rst`), and holding its operands outside the network's
+  schedule was not tried.
+- The SRAM clock pins lead the registers by 29.4 ps at the mean, not the
+  60 ps that the plan first set; the plan gives the lead that the tree
+  yields, with its reason (`doc/plan.rst`, Clock tree): trunk taps 60 ps
+  earlier made every register 16 ps later (`runs/trial-06.rst`), and the
+  trunk is now the builder's. The macro inputs take 406 hold cells, and
+  the spread of branch means with the SRAM pins less a 60 ps lead is
+  42.5 ps, over the 30 ps aimed at in release 1.1.
 - The crossbar's clone `u_xbar.u_gate.u_icg_clone9`, whose registers lie
-  along the bank macros, is the latest branch (249.4 ps against 226.1 ps
-  for the registers' mean) and carries the latest register clock pins.
-  Moving its leaf buffers to their registers' centroid gained 5 ps at its
-  latest pin and nothing in its mean (`runs/trial-07.rst`); a smaller group
-  span for such groups was not tried.
-- The shorter hold cells leave more paths needing a second cell: 1,210
-  hold cells in `full-08` against 1,020 in `full-06`, which took HB4
-  throughout.
-- The ECO's router reported 129 markers after an incremental route retried
-  round a pin without access on `full-07`'s database, where sign-off's
-  routing and DRC checks found none on the same run's full route; the
-  retried database was not signed off. In `full-08` no pin lacked access
-  and its route left 0 markers.
+  along the bank macros, is the second latest branch (254.0 ps against
+  232.4 ps for the registers' mean; the latest is
+  `u_mac_array.group[0].u_gate.u_icg` at 255.6 ps). The trunk is the tree
+  builder's, which does not bring that group's centroid in at the others'
+  depth; in `full-09` (80 um groups) it was 240.8 ps and not among the five
+  latest.
+- The clock slew at TT is 55.6 ps against the 60 ps limit (49.3 ps in
+  release 1.1): the leaf level's BUFx4 drive up to 16 fF of estimated load.
+- The ECO's router reported 1,031 markers after the shift step's
+  incremental route was retried twice round a pin without access
+  (`runs/full-10.rst`); sign-off's routing, DRC and LVS checks found none
+  on the final database, as for the 129 markers of the retry experiment on
+  `full-07`'s database. The markers were not explained.
+- The ECO's `repair_design`, once the incremental global route has
+  started, reads the nets on its own estimate and not the routed SPEF; the
+  ECO therefore sizes up, from the SPEF, the drivers of pins within 10% of
+  the slew limit, which mends a driver-bound net but not a net whose slew
+  the wire sets beyond what the family's largest cell reaches. In
+  `full-10` nothing came within 12.4% of the limit.
 - The placement-stage shift-hold stage has no setup guard like the ECO's;
   the guard judged in `runs/trial-05.rst` was dropped there, with its
-  reason. In `full-08` global route's repair ended at +10.4 ps of setup.
+  reason. In `full-10` global route's repair ended at +9.7 ps of setup.
 - The views' own check of the shift SDC compares the written SDC with the
   block in that mode, both timed by OpenSTA with scan_enable held on the
   port, so without the gated flops.
@@ -148,7 +162,10 @@ Nothing is in `signoff/pending`. These stay open, each with its reason:
   cells (about 45 minutes a step at 8 threads), or after an incremental
   route that still finds a pin without access when its neighbourhood has
   been routed again twice; such a full route in `full-07` left 20 to 46
-  data pins over the slew limit, which no later step repairs.
+  data pins over the slew limit. The functional step now sizes up the
+  drivers of pins near the limit, but the shift step, which comes after
+  it, does not check slew; in `full-10` the shift step routed
+  incrementally.
 - Each placement stage's digest holds the thread count, so `make images`
   or any stage run with another `THREADS` than the run's builds the
   placement again (it came out byte for byte equal at 4 and 8 threads).
@@ -217,14 +234,15 @@ off.
 
 Each flow stage keeps a digest of its inputs' content and reruns only when
 that changes, so `build/` can be a link to a cache folder. A clean `make
-signoff` took 2 h 8 min to the end of the sign-off run at 8 threads in
-`full-08`, beside other runs: the stages through fill 1 h 12 min (global
-placement 13 minutes, detailed routing 31), the ECO stage 21 minutes (one
-incremental route), the views 8 minutes, the sign-off run 24 and the own
-checks about 8. An ECO that routes every net again adds about 45 minutes a
+signoff` took 2 h 3 min to the end of the sign-off run at 8 threads in
+`full-10`, beside other runs: the stages through fill 1 h 6 min (global
+placement 11 minutes, detailed routing 23), the ECO stage 33 minutes (one
+step with three incremental routes), the views 7 minutes, the sign-off run
+21 and the own checks about 8. An ECO that routes every net again adds about 45 minutes a
 step (`full-05` took four and a half hours in all).
 
-`make ci` takes about 25 minutes at 8 threads, most of it the flow through
+`make ci` takes about 25 minutes at 8 threads (35 at 4 threads beside
+`full-10`), most of it the flow through
 global placement and scan stitching, with the bench, mutants, coverage and
 the macro-idle bench running beside the flow. A CI run at 2 threads on a
 shared machine took 32 minutes.
