@@ -32,6 +32,15 @@ Sign-off verdict, from the whole run (the tool's own lines):
 The own checks (``scripts/own_checks.sh``) passed 7 of 7, and ``make
 views`` read its views back with 60 checks passing and none failing.
 
+The release run on the same database, ``signoff run
+signoff/tau_engine.toml -D flow=build/full10/flow --release -j 8`` at
+commit ``ca5d143`` (with this run's figures in ``runs/signoff.csv``), gave:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tau_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 .. image:: full-10_layout.png
 
 The final layout, every standard cell coloured by its unit (``make
@@ -357,7 +366,9 @@ near the west edge of the core. Sign-off's routing check (0 violations, 0
 shorts, 0 of 70,947 nets open), its DRC deck and its LVS trace found none
 on the final database, as in the retry experiment on ``full-07``'s
 database (129 markers, none found by sign-off). The markers are the
-router's own report and were not explained. The same shift step run again
-on this run's functional database with no retry (``ECO_ACCESS_RETRIES=0``,
-every net routed again) was started as an experiment; its result is not
-part of this run.
+router's own report and were not explained. The same shift step, run again
+as an experiment on this run's functional database with no retry
+(``ECO_ACCESS_RETRIES=0``, so every signal net routed again after the
+first pin without access), ended with 343 markers in the router's report;
+that database was neither extracted nor signed off, and is not part of
+this run.

@@ -29,7 +29,12 @@ Functional setup is +16.4 ps at SS (TNS 0), hold +9.6 ps at FF in both
 modes, the worst data slew 280.2 ps at FF (12.4% under the limit), and
 routing, DRC and LVS clean.
 The record is `runs/full-10.rst`, and the power breakdown that chose the
-changes is `runs/power-01.rst`. What stays open is
+changes is `runs/power-01.rst`. The release run, `signoff run
+signoff/tau_engine.toml -D flow=build/full10/flow --release` at commit
+`ca5d143` (the commit that lands these figures and `runs/signoff.csv`),
+gave **SIGNOFF PASS** (29 checks passed, the record check comparing 20
+figures with `runs/signoff.csv`; not applicable: frozen, antenna, rebuilt,
+levels, faults). What stays open is
 listed under Open items and known weaknesses below.
 
 **Release 1.1** is commit `e81c823` (flow of commit `82b88f6`), from run
