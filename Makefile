@@ -6,7 +6,7 @@ SHELL := /bin/bash
 include flow/settings.mk
 
 FLOW_DIR ?= build/flow
-REPORT_DIR := $(FLOW_DIR)/reports
+REPORT_DIR = $(FLOW_DIR)/reports
 STAGE := scripts/stage.sh
 
 export TOP DESIGN_JSON SDC_FUNC RTL_FILES THREADS FLOW_DIR REPORT_DIR
@@ -14,6 +14,7 @@ export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS MACROS RC_TCL TRACK
 export SYNTH_LIBS SYNTH_SEQ_LIB SYNTH_ARGS DONT_USE CLOCK_PERIOD ABC_DRIVER ABC_LOAD TIEHI TIELO MIN_BUFFER
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_WIDTH MACRO_HALO TAP_CELL TAP_DISTANCE SIGNAL_LAYERS CLOCK_LAYERS
 export CLOCK_GROUP_SIZE CLOCK_GROUP_SPAN CLOCK_GROUP_BUFFER SCAN_CHAINS SCAN_BALANCE_PCT PLACE_DENSITY CELL_PADDING SETUP_MARGIN REPAIR_MAX_UTILIZATION SLVT_MAX_PCT
+export ECO_REGISTERS ECO_NEW_SCOPE ECO_CLOCKS
 export SDC_SHIFT CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_LEAF_BUFFER CLOCK_LEAF_SIZE CLOCK_LEAF_SPAN CLOCK_LEAF_MASTERS CLOCK_BALANCE_PERCENTILE \
   CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_BUFFER CLOCK_BALANCE_PASSES CLOCK_GATE_CELL HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN \
   HOLD_MAX_BUFFER_PCT HOLD_CELLS ROUTING_ADJUSTMENT DETAIL_ROUTE_ITERATIONS FILL_CELLS RCX_RULES TYPICAL_LIBS FLOW_HOME \
@@ -109,15 +110,25 @@ eco: finish
 	  $(FLOW_DIR)/13_finish.odb -- bash flow/eco.sh
 
 gds: eco
-	@$(call digest,$(ROUTE_SETTINGS)) $(STAGE) 15_gds $(FLOW_DIR)/final.gds flow/gds.sh $(FLOW_DIR)/final.def \
-	  -- bash flow/gds.sh
+	@$(MAKE) --no-print-directory gds-only
+
 
 route: detail_route
 final: gds
 
+# The GDS and views stages alone, for the ECO's folder
+.PHONY: gds-only views-only
+gds-only:
+	@$(call digest,$(ROUTE_SETTINGS)) $(STAGE) 15_gds $(FLOW_DIR)/final.gds flow/gds.sh $(FLOW_DIR)/final.def \
+	  -- bash flow/gds.sh
+
 # Hand-off views (GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SDC
 # of each mode, SPEF), each read back, and the power report at TT
 views: gds
+	@$(MAKE) --no-print-directory views-only
+
+.PHONY: views-only
+views-only:
 	@$(call digest,$(ROUTE_SETTINGS)) $(STAGE) 16_views $(FLOW_DIR)/views/views.rpt flow/views.sh flow/views.tcl \
 	  scripts/check_views.sh scripts/check_views_common.tcl scripts/check_views_macro.tcl scripts/check_views_netlist.tcl scripts/check_views_gds.py \
 	  scripts/power_report.sh scripts/power_report.tcl scripts/power_design.tcl $(ROUTE_INPUTS) $(TYPICAL_LIBS) $(DESIGN_JSON) $(RTL_FILES) \
@@ -125,11 +136,16 @@ views: gds
 	  $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds -- bash flow/views.sh
 
 # Everything from a clean checkout to GDS, then the sign-off run and the
-# project's own checks. Both always run; either one failing fails the target.
-signoff: gds views
+# project's own checks: release 1.2's database against its configuration,
+# then release 1.3's ECO on it against the ECO's configuration. Every part
+# always runs; any one failing fails the target.
+signoff: gds views eco-views
 	@status=0; \
 	signoff run signoff/tau_engine.toml -D flow=$(FLOW_DIR) --record -j $(THREADS) || status=1; \
 	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) bash scripts/own_checks.sh || status=1; \
+	signoff run signoff/tau_engine_eco.toml -D flow=$(ECO_DIR) -D start=$(FLOW_DIR) --record -j $(THREADS) || status=1; \
+	FLOW_DIR=$(ECO_DIR) OUT_DIR=build/own_checks_eco RTL_ROOT=$(ECO_DIR)/src SCAN_ODB=$(FLOW_DIR)/4_scan_swap.odb \
+	  THREADS=$(THREADS) bash scripts/own_checks.sh || status=1; \
 	exit $$status
 
 # A flow script or command on the current checkpoints, without the stage bookkeeping
@@ -158,6 +174,49 @@ images: detail_place
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# Release 1.3: the functional ECO on release 1.2's final database. The RTL
+# and bench patches in eco/ are applied to copies under ECO_DIR, which
+# eco/design.json names; release 1.2's RTL, bench, constraints and flow stay
+# as they are.
+ECO_DIR ?= build/eco
+ECO_DESIGN_JSON := eco/design.json
+ECO_SRC_INPUTS := eco/rtl.patch $(wildcard eco/tb.patch) $(RTL_FILES) $(wildcard tb/*.sv tb/*.py tb/models/*.sv)
+
+.PHONY: eco-src eco-synth eco-diff eco-layout eco-gds eco-views
+eco-src:
+	@FLOW_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports STAGE_SETTINGS= $(STAGE) 20_eco_src $(ECO_DIR)/src/patched.txt scripts/eco_src.sh $(ECO_SRC_INPUTS) \
+	  -- bash scripts/eco_src.sh $(ECO_DIR)/src
+
+eco-synth: eco-src
+	@$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_DESIGN_JSON)
+
+# The registers whose next state the RTL patch changes, and the clock net
+# that each new register joins (the specification's ECO document)
+ECO_REGISTERS := u_apb_if.wait_count* u_apb_if.req_reg u_apb_if.apb_pready_reg apb_pslverr_reg apb_prdata* \
+  u_apb_if.req_write_reg u_apb_if.req_address* u_apb_if.req_write_data* u_apb_if.u_data_gate.u_icg
+ECO_NEW_SCOPE := u_apb_if.* u_regs.*
+ECO_CLOCKS := u_apb_if.req_tag_reg=u_apb_if.req_reg u_apb_if.wait_count[3]_reg=u_apb_if.wait_count[2]_reg \
+  u_regs.response_tag_reg=u_regs.response_error_reg
+
+# The logic difference between release 1.2's synthesized netlist and the
+# patched RTL's
+eco-diff: eco-synth synth
+	@FLOW_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports STAGE_SETTINGS='ECO_REGISTERS=$(ECO_REGISTERS); ECO_NEW_SCOPE=$(ECO_NEW_SCOPE); ECO_CLOCKS=$(ECO_CLOCKS); $(TOOL_VERSIONS)' \
+	  $(STAGE) 20_eco_diff $(ECO_DIR)/eco_patch.json scripts/eco_diff.sh scripts/eco_diff.py $(FLOW_DIR)/1_synth.v $(ECO_DIR)/1_synth.v \
+	  $(SYNTH_LIBS) $(MACRO_LIBS) -- bash scripts/eco_diff.sh $(FLOW_DIR)/1_synth.v $(ECO_DIR)/1_synth.v
+
+# The ECO on release 1.2's final database, then its GDS and views
+eco-layout: eco-diff gds
+	@FLOW_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports $(call digest,$(ECO_SETTINGS)) $(STAGE) 21_eco $(ECO_DIR)/final.odb flow/eco_functional.sh \
+	  flow/eco_functional.tcl flow/eco.tcl $(ROUTE_INPUTS) $(ECO_DIR)/eco_patch.json $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef \
+	  -- env ECO_START_DIR=$(FLOW_DIR) ECO_PATCH=$(ECO_DIR)/eco_patch.json bash flow/eco_functional.sh
+
+eco-gds: eco-layout
+	@$(MAKE) --no-print-directory gds-only FLOW_DIR=$(ECO_DIR)
+
+eco-views: eco-gds
+	@$(MAKE) --no-print-directory views-only FLOW_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_DESIGN_JSON)
 
 # Checks of every landing
 .PHONY: ci

@@ -79,6 +79,14 @@ step floorplan env ODB="$placed" openroad -no_init -no_splash -exit scripts/chec
 
 # Own checks on the RTL
 step reset_x env BUILD_DIR="$out/reset_x" bash scripts/reset_x_check.sh
+
+# Release 1.3's ECO: its patches applied to copies of the RTL and bench,
+# then its configuration's lock, design and bench on them, and the
+# four-state reset run on the patched RTL
+eco_dir=${ECO_DIR:-build/eco}
+step eco_src make eco-src ECO_DIR="$eco_dir"
+step eco_function signoff run signoff/tau_engine_eco.toml --only lock,design,bench --out "$out/signoff_eco_function" -j "$threads"
+step eco_reset_x env RTL_ROOT="$eco_dir/src" BUILD_DIR="$out/eco_reset_x" bash scripts/reset_x_check.sh
 step fetch_bound env BUILD_DIR="$out/fetch_bound" THREADS="$threads" bash scripts/tests/fetch_bound_faults.sh
 
 finish function

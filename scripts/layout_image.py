@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Layout picture of one layout_dump.tcl table, every cell coloured by its unit, with a legend."""
+"""Layout picture of one layout_dump.tcl table, every cell coloured by its unit, with a legend.
+
+With MARK set to a file of instance names (one a line, # for comments), those
+cells are drawn black inside a black ring, as the changed cells of an ECO."""
 import os
 import struct
 import sys
@@ -230,6 +233,26 @@ for layer in ("fill", "tap", "cell", "clock", "macro"):
             fine[top:bottom, left:right] = MACRO_KINDS[unit_of[cell]][1]
         else:
             fine[top:bottom, left:right] = colour_of[unit_of[cell]]
+marked = []
+if os.environ.get("MARK"):
+    with open(os.environ["MARK"]) as lines:
+        names = {line.strip() for line in lines if line.strip() and not line.startswith("#")}
+    by_name = {name: cell for cell, (kind, placed, name, box) in cells.items()}
+    missing = sorted(n for n in names if n not in by_name)
+    if missing:
+        fail("marked cells not in the table: %s" % ", ".join(missing[:10]))
+    marked = [by_name[n] for n in sorted(names)]
+    for cell in marked:
+        box = cells[cell][3]
+        top, bottom, left, right = pixels(*box)
+        fine[top:bottom, left:right] = 0
+        ring = int(2.5 * dbu)
+        width = max(int(0.4 * dbu * scale), 2)
+        top, bottom, left, right = pixels(box[0] - ring, box[1] - ring, box[2] + ring, box[3] + ring)
+        fine[top:top + width, left:right] = 0
+        fine[bottom - width:bottom, left:right] = 0
+        fine[top:bottom, left:left + width] = 0
+        fine[top:bottom, right - width:right] = 0
 for box in pins:
     grow = int(1.5 * dbu)
     top, bottom, left, right = pixels(box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow)
@@ -291,6 +314,8 @@ entries = [(unit, colour_of[unit], percent(unit)) for unit in units if area[unit
 entries += [(name, colour_of[name], percent(name)) for name in ("clock tree", "unattributed", "tap and end cap")]
 entries += [("fill", colour_of["fill"], "")]
 entries += [(label, colour, "macro") for label, colour in MACRO_KINDS.values()]
+if marked:
+    entries += [("ECO cells, ringed", (0, 0, 0), "%d" % len(marked))]
 columns = 3
 text_height = 16
 row = 26
