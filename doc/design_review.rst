@@ -177,6 +177,68 @@ by their plusargs in ``design.json``.
        which must return the value from before the reset or end with
        PSLVERR)
 
+Release 1.3: the APB interface at every core_clk period
+--------------------------------------------------------
+
+The plan of the release 1.3 change (the engineering change document) was
+reviewed on the requirements, the plan and the handshake's RTL before the
+change was made. That review numbers its findings R13 to R16 on its own;
+they are given here as C13 to C16 so that they do not clash with the rows
+above. Bench runs are named by their plusargs in ``eco/design.json``, the
+change's own list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C13
+     - core_clk stops during write A and restarts within a pclk cycle of
+       A's timeout. The core performs A and raises ACK just as write B
+       raises REQ. B sees the synchronized ACK and ends OKAY with A's
+       response, but B is never performed; a read B returns A's data.
+     - serious
+     - Each request carries a one-bit tag that toggles on each issue and is
+       held with it. tau_regs returns the tag with its held response, and
+       the pclk side accepts only an answer whose tag matches.
+     - the patched bench's clock-stop run (core_clk stopped in
+       mid-transfer and restarted at each phase around the timeout,
+       followed at once by a read and a write, checked against the
+       register contents)
+   * - C14
+     - Release 1.2's bench (a transfer over 24 wait states fails), the
+       equivalence with 1.2's synthesized netlist and the RTL comparison
+       with 1.2's ``tau_apb_if`` fail on the changed design by
+       construction.
+     - serious
+     - The ECO's configuration (``signoff/tau_engine_eco.toml``) names the
+       patched RTL, the patched bench and the resynthesized netlist, and
+       includes release 1.2's locked limits, not its figures.
+     - the ECO configuration's whole sign-off run
+   * - C15
+     - Hold buffers on the new flops' paths from apb_psel and apb_penable
+       (input delay 0 in the hold check) inserted after routing and fill
+       are never routed and land on filled rows.
+     - minor
+     - The ECO round runs in the usual order: remove the fill, edit,
+       repair, legalize the new cells alone with the start cells locked,
+       destroy the touched nets' wires, route incrementally, fill last
+       (``flow/eco_functional.tcl``).
+     - routing, DRC and LVS of the ECO's database in its sign-off run
+   * - C16
+     - New ``wait_count`` flops hung on ``u_data_gate``'s branch count only
+       while issue, answered or timeout is true, so with the core in reset
+       the count never reaches the limit and apb_pready never rises.
+     - minor
+     - The new flop goes on the clock net of ``wait_count[2:0]``, which
+       runs free.
+     - equivalence with the resynthesized netlist in the ECO's sign-off
+       run, and the bench's transfer to a core in reset
+
 Reset cases
 -----------
 

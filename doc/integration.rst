@@ -194,10 +194,18 @@ tree should treat the core_clk and pclk pins as sinks with the insertion
 delays above. In scan shift ``tau_clock_mux`` puts the
 APB interface on core_clk, and pclk is not used.
 
-The APB wait limit assumes core_clk at its functional rate, because the
-core must answer within the 8 wait states of the interface. With core_clk
-at 10 ns every transfer times out with PSLVERR. Other core_clk periods
-between 941 ps and 10 ns have not been simulated.
+From release 1.3 the APB interface answers every transfer at any core_clk
+period from 941 ps to 10 ns with pclk at 10 ns, at any phase between the
+two clocks, so the chip may program the engine while core_clk runs slow
+(bring-up, reduced-rate test). The wait limit is 16 wait states; a transfer
+directly after another takes at most 12 with core_clk at 10 ns, and no
+transfer lasts longer than 18 pclk cycles (180 ns). With core_clk slower
+than 10 ns, or stopped, a transfer may end with PSLVERR after the core has
+performed it, and none ends OKAY unperformed or with another transfer's
+data. Releases up to 1.2 ended a transfer after 8 wait states, so they
+answered only with core_clk at its functional rate, and with core_clk at
+10 ns every transfer of those releases times out with PSLVERR. The
+Inkberry-TAU interface, section APB transfers, gives the derivation.
 
 Resets
 ------
@@ -227,8 +235,11 @@ order.
        flight is abandoned.
 
 The first APB transfer after either reset completes normally, because the
-APB side inserts wait states while the core recovers. A transfer made while
-the core is in reset ends with PSLVERR after 8 wait states. The exact
+APB side inserts wait states while the core recovers: after core_rst_n is
+released the first request is raised at most 3 core_clk and 3 pclk periods
+later (60 ns with core_clk at 10 ns, 33 ns at 941 ps). A transfer made
+while the core is in reset, or with core_clk stopped, ends with PSLVERR
+after 16 wait states (8 in releases up to 1.2). The exact
 outcomes are given in the Inkberry-TAU interface, sections Resets and Where
 requests meet.
 

@@ -388,56 +388,96 @@ cycle. The core drops ACK once it sees REQ low. A new request is raised only
 when REQ and the synchronized ACK are both low and the synchronized READY is
 high.
 
-The core answers a register access within 4 core cycles of REQ and a weight
-write, which waits for the weight memory, within 6. That is at most 5.7 ns,
-so ACK always reaches the pclk synchronizer in the cycle after REQ rises. For
-an isolated read, with the setup phase starting at pclk edge 0:
+Each request carries a one-bit tag, which the pclk side toggles when it
+raises REQ and holds with the request. The core loads the request's tag
+into its held response with the read data and error, and the pclk side
+takes an answer only when the synchronized ACK is high and the response's
+tag equals its request's. An answer to an earlier request, which the core
+may give late when its clock stopped or its period lies beyond 10 ns,
+therefore never completes a later transfer.
 
-.. list-table::
-   :header-rows: 1
+The interface answers at every core_clk period from 941 ps to 10 ns with
+pclk at 10 ns, at any phase between the two clocks. The counts below are
+derived from the RTL's own cycles. A two-flop synchronizer passes a change
+to its second flop at the second edge of its clock after the first edge
+that captures it, and that first edge is at most one period of the
+receiving clock after the change (the edge that meets the change in its
+setup window is taken as lost). The logic behind the synchronizer acts at
+the next edge. So, with C the core_clk period and P the pclk period:
 
-   * - pclk edge
-     - Event
-   * - 0
-     - setup phase starts
-   * - 1
-     - REQ rises with the request, access phase starts
-   * - 1 + 5.7 ns
-     - latest ACK from the core
-   * - 2, 3
-     - ACK passes the two-flop synchronizer
-   * - 4
-     - response taken, apb_pready rises, REQ falls
-   * - 5
-     - transfer completes
+- REQ to ACK: the core acts 3 core cycles after the edge that first
+  captures REQ for a register access (synchronizer, then ACK with the held
+  response), and 5 for a weight write or commit, which raises
+  weight_row_write or weight_word_write, waits for write_done and then
+  raises ACK: at most C + 2C and C + 4C.
+- ACK to apb_pready: at most P + 2P.
+- The return to zero of the previous transfer, REQ low to ACK low to the
+  synchronized ACK low: at most C + 2C and then P + 2P, after which the next
+  request is raised.
+- READY after core_rst_n is released: the reset synchronizer and READY take
+  at most C + 2C, and READY's synchronizer P + 2P before a request is
+  raised.
 
-A wait state is an access-phase cycle with apb_pready low. The counts below
-hold with both clocks at their nominal periods.
+A wait state is an access-phase cycle with apb_pready low. The worst counts
+take every first capture at its latest, one full period after the change,
+and are:
 
 .. list-table::
    :header-rows: 1
 
    * - Transfer
-     - Wait states
-   * - setup phase after at least one idle cycle
+     - Wait states, core_clk 941 ps
+     - Wait states, core_clk 10 ns
+   * - register access, setup phase after at least one idle cycle
      - 3
-   * - setup phase in the cycle after the previous transfer completed
-     - 4, because the request waits for ACK of the previous transfer to fall
+     - at most 6
+   * - weight write or commit, after an idle cycle
+     - 3
+     - at most 8
+   * - register access in the cycle after the previous transfer completed
+     - 4
+     - at most 10
+   * - weight commit in the cycle after the previous transfer completed
+     - 4
+     - at most 12
    * - setup phase in the first pclk cycle after core_rst_n is released
-     - at most 5, while READY crosses to pclk
+     - at most 5
+     - at most 11, and 13 for a weight write
    * - setup phase in the first pclk cycle after presetn is released
-     - at most 5, while the interface leaves its own reset
+     - at most 5
+     - at most 8, and 10 for a weight write
    * - no answer from the core
-     - exactly 8, then PSLVERR with apb_prdata 0
+     - exactly 16, then PSLVERR with apb_prdata 0
+     - exactly 16, then PSLVERR with apb_prdata 0
+
+The wait limit is 16 wait states. A transfer directly after another takes
+at most 12, which leaves 4 (40 ns) of margin, and one in the first pclk
+cycle after a reset at most 13. A request that a core reset holds back
+within the transfer is raised by the ISSUE_LIMIT below and answered with at
+most 15. No transfer lasts longer than 18 pclk cycles (180 ns): the setup
+phase, 16 wait states and the completing cycle. Releases up to 1.2 ended a transfer after 8 wait
+states, which covered only core_clk at its functional rate: with core_clk
+at 10 ns every transfer of those releases ends with PSLVERR.
 
 While the core is in reset or READY is low, no request is raised. REQ is
-raised no later than the end of the fifth wait state, and a request raised
-then is answered at the eighth, so an answer always arrives within the
-limit. A transfer that ends at the limit therefore was not
-performed by the core, unless a core reset met it, and then a write may or
-may not have taken effect as stated under Where requests meet. The limit
-counts every access-phase cycle, including those in which the interface is
-still held by its reset synchronizer.
+raised no later than in the access cycle whose wait count is 6, the seventh
+wait state (ISSUE_LIMIT), and a request raised then is answered with at
+most 15 wait states at any core_clk period up to 10 ns, one cycle before
+the limit. So an answer never races the timeout once the core has acted,
+and a transfer that ends at the limit within the range was not performed by
+the core, unless a core reset met it, and then a write may or may not have
+taken effect as stated under Where requests meet. With core_clk slower than
+10 ns, or stopped, a transfer may end with PSLVERR after the core has
+performed it; no transfer ends OKAY without having been performed, or with
+the data of another transfer. The limit counts every access-phase cycle,
+including those in which the interface is still held by its reset
+synchronizer.
+
+After core_rst_n is released, the first request can be raised at most
+3C + 3P later, 60 ns with core_clk at 10 ns and 33 ns at 941 ps. After
+presetn is released the interface leaves its reset within 3 pclk cycles.
+A transfer made while the core is in reset, or with core_clk stopped,
+ends with PSLVERR after 16 wait states.
 
 The core raises READY only after it has seen REQ low since its last reset,
 so a request that was high across a core reset is never performed, and it

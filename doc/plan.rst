@@ -839,10 +839,15 @@ side raises REQ with the direction, address and write data held in flops.
 The core synchronizes REQ, performs the access in one cycle, loads the
 response and raises ACK. The pclk side synchronizes ACK, completes the
 transfer and drops REQ, and the core drops ACK when it sees REQ low. A new
-request waits until REQ and the synchronized ACK are both low. A transfer
-after an idle cycle takes 3 wait states and one directly after another
-takes 4, weight writes included. The interface document gives the full
-table.
+request waits until REQ and the synchronized ACK are both low. Each
+request carries a one-bit tag, toggled on each issue and held with the
+request; the core returns it with its held response, and the pclk side
+takes only an answer whose tag matches its request's (from release 1.3).
+With core_clk at 941 ps a transfer after an idle cycle takes 3 wait states
+and one directly after another takes 4, weight writes included; with
+core_clk at 10 ns they take at most 6 and 10, and a weight commit directly
+after another transfer at most 12. The interface document gives the full
+table and its derivation from the RTL's cycle counts.
 
 .. list-table::
    :header-rows: 1
@@ -855,11 +860,12 @@ table.
      - APB clock
      - core_clk
      - two-flop synchronizer ``u_regs.u_req_sync``
-   * - ``u_apb_if.req_write``, ``req_address``, ``req_write_data``
+   * - ``u_apb_if.req_write``, ``req_address``, ``req_write_data``,
+       ``req_tag``
      - APB clock
      - core_clk
      - held while REQ is high, used only after the synchronized REQ has
-       started the access
+       started the access; the tag changes only when a request is issued
    * - ACK (``u_regs.ack``)
      - core_clk
      - APB clock
@@ -868,11 +874,11 @@ table.
      - core_clk
      - APB clock
      - two-flop synchronizer ``u_apb_if.u_ready_sync``
-   * - ``u_regs.response_data``, ``response_error``
+   * - ``u_regs.response_data``, ``response_error``, ``response_tag``
      - core_clk
      - APB clock
-     - held from before ACK rises until the next access, captured only on
-       the synchronized ACK
+     - held from before ACK rises until the next access, captured or
+       compared only on the synchronized ACK
    * - core_rst_n
      - port
      - core_clk
@@ -885,9 +891,15 @@ table.
 READY is low in core reset and rises only once the core has seen REQ low,
 so a request left from before a reset is never performed. The pclk side
 raises REQ only while the synchronized READY is high, and no later than
-the 5th wait state, so that a request it raises is answered by the 8th. At
-8 wait states it ends the transfer with PSLVERR and drops REQ, and a
-transfer that ends so was never performed unless a core reset met it.
+the 7th wait state (wait count 6, ISSUE_LIMIT), so that a request it raises
+is answered by the 15th at any core_clk period up to 10 ns. At 16 wait
+states it ends the transfer with PSLVERR and drops REQ, and a transfer
+that ends so within that range was never performed unless a core reset met
+it. Releases up to 1.2 raised REQ no later than the 5th wait state and
+ended a transfer at 8, which covered core_clk at 941 ps only. After
+core_rst_n is released the first request can be raised at most
+3 core_clk plus 3 pclk periods later (60 ns with core_clk at 10 ns), and no
+transfer lasts longer than 18 pclk cycles.
 The read data and error registers are not reset, so a core reset cannot
 change a response while pclk captures it.
 

@@ -361,8 +361,11 @@ The ECO router's markers
 
 The shift step's last incremental route (after two retries round a pin
 without access) stayed at 1,031 markers (465 shorts, 390 end-of-line
-keep-outs, 101 spacing) from its second iteration to its 64th, most of them
-near the west edge of the core. Sign-off's routing check (0 violations, 0
+keep-outs, 101 spacing) from its second iteration to its 64th. (An earlier
+text of this record placed most of them near the west edge of the core;
+read again for release 1.3, 865 of them lie within 10 um of the shift
+step's 29 new delay cells, and the band west of x = 20 um holds 223. The
+markers are explained in ``eco-01.rst``: they are stale.) Sign-off's routing check (0 violations, 0
 shorts, 0 of 70,947 nets open), its DRC deck and its LVS trace found none
 on the final database, as in the retry experiment on ``full-07``'s
 database (129 markers, none found by sign-off). The markers are the
