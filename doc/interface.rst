@@ -428,12 +428,13 @@ and are:
    * - Transfer
      - Wait states, core_clk 941 ps
      - Wait states, core_clk 10 ns
-   * - register access, setup phase after at least one idle cycle
+   * - register access, setup phase after at least one idle cycle (at
+       10 ns: after at least four, once the previous ACK has fallen)
      - 3
-     - at most 6
-   * - weight write or commit, after an idle cycle
+     - at most 6 (at most 9 after one to three idle cycles)
+   * - weight write or commit, after idle cycles as above
      - 3
-     - at most 8
+     - at most 8 (at most 11 after one to three idle cycles)
    * - register access in the cycle after the previous transfer completed
      - 4
      - at most 10
@@ -460,10 +461,15 @@ states, which covered only core_clk at its functional rate: with core_clk
 at 10 ns every transfer of those releases ends with PSLVERR.
 
 While the core is in reset or READY is low, no request is raised. REQ is
-raised no later than in the access cycle whose wait count is 6, the seventh
-wait state (ISSUE_LIMIT), and a request raised then is answered with at
-most 15 wait states at any core_clk period up to 10 ns, one cycle before
-the limit. So an answer never races the timeout once the core has acted,
+raised no later than at the end of the access cycle whose wait count is 6,
+the seventh wait state (ISSUE_LIMIT), and a request raised then is answered
+with at most 15 wait states at any core_clk period up to 10 ns, one cycle
+before the limit. An answer that arrives in the last wait state wins over
+the timeout: the transfer then ends OKAY after 16 wait states, which can
+happen only beyond the range (core_clk stopped and restarted, or slower than
+10 ns). A transfer that ends at the limit with PSLVERR returns apb_prdata 0,
+a write as well as a read. The counts after a reset are bounds: they are
+reached only when the release meets a clock edge. So an answer never races the timeout once the core has acted,
 and a transfer that ends at the limit within the range was not performed by
 the core, unless a core reset met it, and then a write may or may not have
 taken effect as stated under Where requests meet. With core_clk slower than
