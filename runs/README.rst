@@ -196,3 +196,13 @@ and macros (3,898.5 um² of macros come on top).
        reported 1,031 markers that sign-off did not find
      - 10,178
      - ``full-10.rst``
+   * - eco-01
+     - release 1.3's ECO on full-10's database (partly by hand)
+     - +16.4
+     - 0
+     - +9.6
+     - 0
+     - 0 (router and deck), routing, drc and lvs clean; the configuration's
+       crossings and frozen entries failed and were mended
+     - 10,181
+     - ``eco-01.rst``

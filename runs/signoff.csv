@@ -17,3 +17,21 @@ tau_engine,setup_slack_ns,0.016394
 tau_engine,synth_cells,69764
 tau_engine,timed_endpoints,45396
 tau_engine,wire_length_um,518695
+tau_engine_eco,bench_cycles_per_event,768
+tau_engine_eco,bench_full_end_ns,147105
+tau_engine_eco,bench_full_start_ns,136112
+tau_engine_eco,bench_idle_end_ns,152645
+tau_engine_eco,bench_idle_start_ns,147445
+tau_engine_eco,cell_area_um2,10181.2
+tau_engine_eco,core_area_um2,25685.7
+tau_engine_eco,die_area_um2,27119.2
+tau_engine_eco,excepted_endpoints,290
+tau_engine_eco,exceptions,16
+tau_engine_eco,hold_slack_ns,0.009597
+tau_engine_eco,max_delays_ns,10.941
+tau_engine_eco,period_ns,0.941
+tau_engine_eco,power_mw,49.4325
+tau_engine_eco,setup_slack_ns,0.016412
+tau_engine_eco,synth_cells,69698
+tau_engine_eco,timed_endpoints,45408
+tau_engine_eco,wire_length_um,519001

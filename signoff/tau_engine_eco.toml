@@ -135,10 +135,11 @@ except = [
 ]
 reason = "the ECO of release 1.3 adds the patch's registers and gates and its repair's buffers and delay cells, and removes the logic that the patch replaces (the engineering change document lists them cell by cell); the new flops are new clock sinks on the leaf nets of the registers they are held with"
 
-# The ECO's own goals, set in the engineering change document before the ECO
-# runs: no start cell moves, at most twice the synthesized difference is
-# added or removed, and no more nets are routed again than those the change
-# touches and the neighbours the router moves
+# The ECO's own goals (the engineering change document): no start cell
+# moves; at most twice the synthesized difference (32 cells added, 25
+# removed) is added or removed; no more nets are routed again than the 93
+# that the ECO's steps touch and the 31 neighbours that the router moved in
+# run eco-01, 124 in all, set before the release build
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -153,4 +154,4 @@ max = 50
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2000
+max = 124
