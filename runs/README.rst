@@ -206,3 +206,14 @@ and macros (3,898.5 um² of macros come on top).
        crossings and frozen entries failed and were mended
      - 10,181
      - ``eco-01.rst``
+   * - eco-02
+     - release 1.3's ECO as one make stage on full-10's database (the
+       same database as eco-01), and the ECO configuration's whole run
+       (SIGNOFF PASS, 30 checks; not a release run)
+     - +16.4
+     - 0
+     - +9.6
+     - 0
+     - 0 (router and deck), routing, drc and lvs clean
+     - 10,181
+     - ``eco-02.rst``
