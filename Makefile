@@ -212,6 +212,13 @@ eco-layout: eco-diff gds
 	  flow/eco_functional.tcl flow/eco.tcl $(ROUTE_INPUTS) $(ECO_DIR)/eco_patch.json $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef \
 	  -- env ECO_START_DIR=$(FLOW_DIR) ECO_PATCH=$(ECO_DIR)/eco_patch.json bash flow/eco_functional.sh
 
+# The ECO's own stops (scripts/eco_diff.py and the apply step), each seen to
+# stop on a bad input
+.PHONY: eco-faults
+eco-faults: eco-diff gds
+	@FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_DIR) BUILD_DIR=$(ECO_DIR)/faults ECO_REGISTERS='$(ECO_REGISTERS)' \
+	  ECO_NEW_SCOPE='$(ECO_NEW_SCOPE)' ECO_CLOCKS='$(ECO_CLOCKS)' bash scripts/tests/eco_faults.sh
+
 eco-gds: eco-layout
 	@$(MAKE) --no-print-directory gds-only FLOW_DIR=$(ECO_DIR)
 
