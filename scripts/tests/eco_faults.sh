@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # The ECO's own stops on bad inputs, each expected to stop for its planted
-# reason: scripts/eco_diff.py on bad arguments, and the apply step of
-# flow/eco_functional.tcl on release 1.2's final database with a bad patch.
-# Every apply case stops before the repair and the route.
+# reason: scripts/eco_diff.py on bad arguments and netlists, and the apply
+# step of flow/eco_functional.tcl on release 1.2's final database with a bad
+# patch, database or setting. No apply case writes a database; the cases
+# that reach the repair or the route take up to ten minutes.
 #   make eco-faults     (FLOW_DIR release 1.2's folder, ECO_DIR the ECO's)
 # Environment: the flow's settings as the Makefile exports them, FLOW_DIR,
 # ECO_DIR, BUILD_DIR (scratch, emptied), THREADS, ECO_REGISTERS,
@@ -42,11 +43,43 @@ expect_failure() {
   fi
 }
 
+# diff_args NAME [NEW_NETLIST]
 diff_args() {
-  echo "$eco/eco_old.json $eco/eco_new.json --top $TOP --patch $build/$1.json --report $build/$1.rpt"
+  echo "$eco/eco_old.json ${2:-$eco/eco_new.json} --top $TOP --patch $build/$1.json --report $build/$1.rpt"
 }
 
-# scripts/eco_diff.py: the good arguments pass, then three bad ones
+# Bad new netlists, each one change to the good one: a changed register
+# given another drive, the driver of a new flop's D input lost, and an added
+# gate with a two-bit input, as a word-level cell left unmapped has
+python3 - "$eco/eco_new.json" "$eco/eco_patch.json" "$build" <<'EOF'
+import json, sys
+netlist_path, patch_path, build = sys.argv[1:4]
+good = json.load(open(patch_path))
+new_register = good["added_registers"][0]["name"]
+def variant(name, edit):
+    netlist = json.load(open(netlist_path))
+    module, = [m for m in netlist["modules"].values() if new_register in m["cells"]]
+    edit(module["cells"])
+    with open(f"{build}/{name}.json", "w") as f:
+        json.dump(netlist, f)
+def drop_driver(cells):
+    bit = cells[new_register]["connections"]["D"][0]
+    for name, cell in cells.items():
+        if any(cell["port_directions"][pin] == "output" and bit in bits for pin, bits in cell["connections"].items()):
+            del cells[name]
+            return
+def widen(cells):
+    gate = next(c for c in good["cells"] if len(c["pins"]) >= 2)
+    first, second = sorted(gate["pins"])[:2]
+    pins = cells[gate["name"]]["connections"]
+    pins[first] = pins[first] + pins[second]
+variant("new_changed_master", lambda cells: cells["u_apb_if.req_reg"].update(
+    type=cells["u_apb_if.req_reg"]["type"].replace("DFFHQNx1", "DFFHQNx2")))
+variant("new_undriven", drop_driver)
+variant("new_bus", widen)
+EOF
+
+# scripts/eco_diff.py: the good arguments pass, then the bad ones
 if python3 scripts/eco_diff.py $(diff_args diff_clean) --registers $ECO_REGISTERS --new-scope $ECO_NEW_SCOPE \
     --clock $ECO_CLOCKS > "$build/diff_clean.log" 2>&1; then
   echo "PASS eco_diff clean: $(grep -m1 'synthesized difference\|cells added' "$build/diff_clean.log" || echo 'exit 0')"
@@ -67,6 +100,27 @@ clocks_wrong=$(echo $ECO_CLOCKS | sed 's/u_apb_if.req_tag_reg=[^ ]*/u_apb_if.req
 expect_failure diff_wrong_clock 'have different clocks' "$build/diff_wrong_clock.log" \
   python3 scripts/eco_diff.py $(diff_args diff_wrong_clock) --registers $ECO_REGISTERS --new-scope $ECO_NEW_SCOPE \
   --clock $clocks_wrong
+expect_failure diff_changed_master 'register u_apb_if.req_reg changed master' "$build/diff_changed_master.log" \
+  python3 scripts/eco_diff.py $(diff_args diff_changed_master "$build/new_changed_master.json") --registers $ECO_REGISTERS \
+  --new-scope $ECO_NEW_SCOPE --clock $ECO_CLOCKS
+expect_failure diff_undriven 'undriven net .* in the new netlist' "$build/diff_undriven.log" \
+  python3 scripts/eco_diff.py $(diff_args diff_undriven "$build/new_undriven.json") --registers $ECO_REGISTERS \
+  --new-scope $ECO_NEW_SCOPE --clock $ECO_CLOCKS
+expect_failure diff_added_bus 'pin [A-Z][A-Z0-9]* is a bus' "$build/diff_added_bus.log" \
+  python3 scripts/eco_diff.py $(diff_args diff_added_bus "$build/new_bus.json") --registers $ECO_REGISTERS \
+  --new-scope $ECO_NEW_SCOPE --clock $ECO_CLOCKS
+# A register pattern that takes in the crossbar's bank macros: the rewired
+# macro pins are buses
+expect_failure diff_macro_bus 'u_macro pin [a-z_]+ is a bus' "$build/diff_macro_bus.log" \
+  python3 scripts/eco_diff.py $(diff_args diff_macro_bus) --registers $ECO_REGISTERS 'u_xbar.g_macro*' \
+  --new-scope $ECO_NEW_SCOPE --clock $ECO_CLOCKS
+# The register file left out of the new scope: the new response tag flop,
+# which the patch reads, is then in neither
+scope_short=$(echo $ECO_NEW_SCOPE | tr ' ' '\n' | grep -v '^u_regs\.' | tr '\n' ' ')
+expect_failure diff_out_of_scope 'register u_regs.response_tag_reg of the new netlist is read by the patch but is in neither' \
+  "$build/diff_out_of_scope.log" \
+  python3 scripts/eco_diff.py $(diff_args diff_out_of_scope) --registers $ECO_REGISTERS --new-scope $scope_short \
+  --clock $ECO_CLOCKS
 
 # Cells of the database that the sweep cases need: the only load of a net
 # that a macro output drives, and the only load of an input port's buffer
@@ -105,12 +159,24 @@ foreach net [\$block getNets] {
 }
 puts "macro_load \$macro"
 puts "port_load \$port"
+
+# The database without its scan chains, as before stitching
+foreach inst [\$block getInsts] {
+  if {[string match SDFH* [[\$inst getMaster] getName]]} {
+    [\$inst findITerm SI] disconnect
+  }
+}
+write_db {$build/no_chains.odb}
 EOF
 $openroad "$build/find.tcl" > "$build/find.log" 2>&1
 macro_load=$(sed -n 's/^macro_load //p' "$build/find.log")
 port_load=$(sed -n 's/^port_load //p' "$build/find.log")
 if [ -z "$macro_load" ] || [ -z "$port_load" ]; then
   echo "FAIL eco faults: no cells found for the sweep cases, log in $build/find.log"
+  exit 1
+fi
+if [ ! -f "$build/no_chains.odb" ]; then
+  echo "FAIL eco faults: no database without scan chains, log in $build/find.log"
   exit 1
 fi
 
@@ -141,26 +207,43 @@ case("unplaced", lambda p: p["cells"].append({"name": "planted_unplaced", "maste
 new_source = {"new": first["name"], "pin": first["outputs"][0]}
 case("sweep_macro", lambda p: p["rewires"].append({"cell": macro_cell, "pin": macro_pin, "to": new_source}))
 case("sweep_port_buffer", lambda p: p["rewires"].append({"cell": port_cell, "pin": port_pin, "to": new_source}))
+# The scan input of a new flop has no net until the flop joins its chain
+flop_scan_input = {"cell": good["added_registers"][0]["name"], "pin": "SI"}
+case("source_no_net", lambda p: p["cells"][0]["pins"].update({first_pin: flop_scan_input}))
+# The good patch, for the cases whose fault is in the database or a setting
+for name in ("no_chains", "setup_margin", "route_refused", "route_markers"):
+    case(name, lambda p: None)
 for name, patch in cases.items():
     with open(f"{build}/{name}.json", "w") as f:
         json.dump(patch, f, indent=1)
 EOF
 
-# apply_case NAME PATTERN: the apply step on the bad patch NAME
+# apply_case NAME PATTERN [VARIABLE=VALUE]: the apply step on the patch NAME,
+# with the setting or database given
 apply_case() {
   local name=$1 pattern=$2
+  shift 2
   mkdir -p "$build/$name"
   expect_failure "apply_$name" "$pattern" "$build/$name.log" \
     env ECO_STEP=apply ECO_IN="$flow/final.odb" ECO_SPEF="$flow/final.spef" ECO_PATCH="$build/$name.json" \
-    ECO_OUT="$build/$name/out.odb" REPORT_DIR="$build/$name" $openroad flow/eco_functional.tcl
+    ECO_OUT="$build/$name/out.odb" REPORT_DIR="$build/$name" "$@" $openroad flow/eco_functional.tcl
 }
 
-cases="patch_errors:FLW-0200 no_master:FLW-0201 name_taken:FLW-0202 no_port:FLW-0204 no_cell:FLW-0205
-  unknown_source:FLW-0207 rewire_no_cell:FLW-0209 sweep_macro:FLW-0211 sweep_kept:FLW-0213 unplaced:FLW-0214
-  sweep_port_buffer:FLW-0225"
+# NAME:CODE[:VARIABLE=VALUE], the long cases first: a setup margin that
+# only resized start cells could meet, an iteration count that the router
+# refuses, and no repair iterations after the router's first pass, whose
+# markers then stay
+cases="route_markers:FLW-0223:DETAIL_ROUTE_ITERATIONS=0 setup_margin:FLW-0217:ECO_SETUP_MARGIN=60
+  route_refused:FLW-0220:DETAIL_ROUTE_ITERATIONS=-1 no_chains:FLW-0215:ECO_IN=$build/no_chains.odb
+  patch_errors:FLW-0200 no_master:FLW-0201 name_taken:FLW-0202 no_port:FLW-0204 no_cell:FLW-0205
+  source_no_net:FLW-0206 unknown_source:FLW-0207 rewire_no_cell:FLW-0209 sweep_macro:FLW-0211 sweep_kept:FLW-0213
+  unplaced:FLW-0214 sweep_port_buffer:FLW-0225"
 running=0
 for entry in $cases; do
-  apply_case "${entry%%:*}" "${entry##*:}" > "$build/${entry%%:*}.result" &
+  rest=${entry#*:}
+  setting=${rest#*:}
+  [ "$setting" = "$rest" ] && setting=""
+  apply_case "${entry%%:*}" "${rest%%:*}" $setting > "$build/${entry%%:*}.result" &
   running=$((running + 1))
   if [ $running -ge "$jobs" ]; then
     wait -n
