@@ -208,7 +208,8 @@ change's own list.
      - the patched bench's clock-stop run (core_clk stopped in
        mid-transfer and restarted at each phase around the timeout,
        followed at once by a read and a write, checked against the
-       register contents)
+       register contents): ``apb_late_answer``, passed on the RTL and the
+       netlists in run ``eco-03``
    * - C14
      - Release 1.2's bench (a transfer over 24 wait states fails), the
        equivalence with 1.2's synthesized netlist and the RTL comparison
@@ -218,7 +219,8 @@ change's own list.
      - The ECO's configuration (``signoff/tau_engine_eco.toml``) names the
        patched RTL, the patched bench and the resynthesized netlist, and
        includes release 1.2's locked limits, not its figures.
-     - the ECO configuration's whole sign-off run
+     - the ECO configuration's whole sign-off run: SIGNOFF PASS in run
+       ``eco-03``, with bench, equiv and rtl passing on the change
    * - C15
      - Hold buffers on the new flops' paths from apb_psel and apb_penable
        (input delay 0 in the hold check) inserted after routing and fill
@@ -228,7 +230,8 @@ change's own list.
        repair, legalize the new cells alone with the start cells locked,
        destroy the touched nets' wires, route incrementally, fill last
        (``flow/eco_functional.tcl``).
-     - routing, DRC and LVS of the ECO's database in its sign-off run
+     - routing, DRC and LVS of the ECO's database in its sign-off run:
+       clean in run ``eco-03``, 0 router markers in each ECO step
    * - C16
      - New ``wait_count`` flops hung on ``u_data_gate``'s branch count only
        while issue, answered or timeout is true, so with the core in reset
@@ -237,7 +240,8 @@ change's own list.
      - The new flop goes on the clock net of ``wait_count[2:0]``, which
        runs free.
      - equivalence with the resynthesized netlist in the ECO's sign-off
-       run, and the bench's transfer to a core in reset
+       run, and the bench's transfer to a core in reset: both passed in
+       run ``eco-03``
 
 Reset cases
 -----------

@@ -33,7 +33,7 @@ must not depend on their ratio.
   each issue and is held with the request. ``tau_regs`` loads it into its
   held response (``u_regs.response_tag``) with the read data and error, and
   the pclk side takes an answer only when the tags match. This mends the
-  review's finding C13 (``doc/design_review.rst``): with core_clk stopped
+  review's finding C13 (Design review, section Release 1.3): with core_clk stopped
   and restarted around a timeout, a late answer to write A could complete
   write B with A's response.
 - A transfer to a core in reset, or with core_clk stopped, still ends with
@@ -103,5 +103,51 @@ content changes:
 Results
 -------
 
-The netlist difference, the frozen table, and the figures before and after
-are given in the run record of the ECO run, ``runs/eco-01.rst``.
+The release build, run ``eco-03``, made release 1.2's database and the
+ECO's from a fresh clone by one ``make signoff``; its record gives the
+stages, the sign-off lines of both configurations and the release runs.
+The difference that ``20_eco_diff`` found, cell by cell, and the leaf nets
+and scan links that the new flops joined are in the record of ``eco-01``,
+whose database ``eco-02`` and ``eco-03`` made again byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (``full-10``)
+     - Release 1.3 (``eco-03``)
+   * - Synthesized difference
+     -
+     - 32 cells added, 25 removed, 47 rewired
+   * - ECO's database
+     -
+     - 48 cells added, 22 removed, 0 moved, 124 nets routed again, 0 router markers
+   * - Frozen table against release 1.2
+     -
+     - ports, pins, pin order, outline, placement and clock tree unchanged
+       (7 of 7), the 22 removed cells and the 3 new flops as exceptions
+   * - Setup at SS, func
+     - +16.4 ps, TNS 0
+     - +16.4 ps, TNS 0
+   * - Hold, func and shift, worst
+     - +9.6 ps
+     - +9.6 ps
+   * - Worst data slew
+     - 280.2 ps at FF (277.8 at SS)
+     - 300.2 ps at SS (280.2 at FF)
+   * - Clock slew at TT, port skew
+     - 55.6, 24.0 ps
+     - 55.6, 24.2 ps
+   * - Power at TT, idle ratio
+     - 49.4 mW, 11.16%
+     - 49.4 mW, 11.16%
+   * - Scan chains
+     - 1,330 and 1,331 flops
+     - 1,330 to 1,334 flops
+   * - Die
+     - 27,119 um²
+     - 27,119 um²
+   * - Longest APB transfer at core_clk 10 ns
+     - every transfer times out after 8 wait states
+     - 12 wait states after another transfer, 15 for a request raised at
+       ISSUE_LIMIT

@@ -217,3 +217,16 @@ and macros (3,898.5 um² of macros come on top).
      - 0 (router and deck), routing, drc and lvs clean
      - 10,181
      - ``eco-02.rst``
+   * - eco-03
+     - release 1.3 from a fresh clone: release 1.2's database rebuilt and
+       signed off (SIGNOFF PASS, 28 checks, its figures those of full-10),
+       the ECO as one make stage and signed off with its own configuration
+       (SIGNOFF PASS, 29 checks, frozen 7 of 7, goals met)
+     - +16.4
+     - 0
+     - +9.6
+     - 0
+     - 0 (router and deck), routing, drc and lvs clean; worst data slew
+       300.2 ps at SS (target at most 304)
+     - 10,181
+     - ``eco-03.rst``

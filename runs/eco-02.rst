@@ -112,5 +112,6 @@ What it decided
 
 The committed ECO stages run from end to end with no hand step and make
 ``eco-01``'s database, and the ECO configuration passes as a whole, so the
-release build was started from a fresh clone of ``105cd52`` (run
-``eco-03``).
+release build was started from a fresh clone of ``105cd52``. That start
+ended with the machine before its ECO stage; the release build is
+``eco-03``, from a fresh clone of ``81d2f48``.
