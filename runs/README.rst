@@ -221,7 +221,8 @@ and macros (3,898.5 um² of macros come on top).
      - release 1.3 from a fresh clone: release 1.2's database rebuilt and
        signed off (SIGNOFF PASS, 28 checks, its figures those of full-10),
        the ECO as one make stage and signed off with its own configuration
-       (SIGNOFF PASS, 29 checks, frozen 7 of 7, goals met)
+       (SIGNOFF PASS, 29 checks, frozen 7 of 7, goals met); both
+       configurations SIGNOFF PASS with --release (release 1.3)
      - +16.4
      - 0
      - +9.6

@@ -196,11 +196,31 @@ failing, and the idle ratio was 11.16% on both (1.629 mW idle over
 The release runs
 ----------------
 
-Not yet run at the commit that lands this record: ``signoff run
-signoff/tau_engine.toml -D flow=build/flow --release`` and ``signoff run
-signoff/tau_engine_eco.toml -D flow=build/eco -D start=build/flow
---release`` run on this build at that commit, and their lines are added
-here when they end.
+Both release runs were made on this build at commit ``4c3a8ac``, the
+commit that lands this record and the README's figures (``runs/signoff.csv``
+unchanged), side by side at 7 jobs each, each with its own ``--out``. The
+ECO's configuration, ``signoff run signoff/tau_engine_eco.toml -D
+flow=build/eco -D start=build/flow --release -j 7``:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 273 s
+   PASS  rtl          7 of 7 items passed, 1807 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tau_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.2's configuration, ``signoff run signoff/tau_engine.toml -D
+flow=build/flow --release -j 7``:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1768 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tau_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed in both, as in the ``make signoff`` runs above.
 
 Results
 -------
@@ -303,5 +323,5 @@ Release 1.3 is signed off: both databases pass their configurations from
 one ``make signoff`` on a fresh clone, and every target of the change is
 met. The worst data slew, 300.2 ps at SS against the target of at most
 304 ps, has the least margin of the figures that the ECO moved; it is
-listed in the README's open items. The release runs follow at the commit
-that lands these figures.
+listed in the README's open items. Both release runs at ``4c3a8ac`` gave
+SIGNOFF PASS.

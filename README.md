@@ -14,8 +14,8 @@ The routed block of run `full-10`, 201.7 by 134.5 um. Every standard cell is
 coloured by its unit (by name, clock gate or the registers its logic feeds),
 with the area shares in the legend; the macros are grey.
 
-**Release 1.3** comes from run `eco-03` (record `runs/eco-03.rst`). It is a functional ECO on release 1.2's signed-off
-database: the APB interface now answers at every core_clk period from
+**Release 1.3** comes from run `eco-03` (record `runs/eco-03.rst`). It is
+a functional ECO on release 1.2's signed-off database: the APB interface now answers at every core_clk period from
 941 ps to 10 ns, with pclk at 10 ns. The wait limit is 16 wait states,
 REQ may still be raised up to wait count 6 (ISSUE_LIMIT), and each request
 carries a one-bit tag, so that a late answer never completes a later
@@ -35,16 +35,20 @@ configuration, `signoff/tau_engine_eco.toml` (**SIGNOFF PASS**, 29
 checks, the frozen check included). The own checks passed 7 of 7 on
 both databases, and both sets of hand-off views read back with 60 checks
 passing. The ECO added 48 cells, removed 22, moved none and routed 124
-nets again, within the goals set before it ran (at most 64, 50, 0 and 124).
+nets again, within the ECO configuration's goals (at most 64, 50, 0 and
+124; the last was set from `eco-01`'s figure).
 The `--record` runs left `runs/signoff.csv` unchanged: release 1.2's 18
 figures are `full-10`'s and the ECO's are `eco-01`'s.
-The release runs (`--release` for both configurations, on this build) are
-made at the commit that lands these figures.
+
+The release runs on this build at commit `4c3a8ac`, the commit that lands
+these figures, gave **SIGNOFF PASS** for the ECO's configuration (30
+checks, the record check comparing 20 figures) and for release 1.2's (29
+checks).
 
 | Figure | Release 1.2 (`full-10`) | Release 1.3 (`eco-03`) | Target of 1.3 | |
 |---|---|---|---|---|
-| Sign-off of the ECO's database | | SIGNOFF PASS, 29 checks, frozen 7 of 7 | SIGNOFF PASS with its own configuration, frozen check included, and `--release` | met |
-| Release 1.2's database | SIGNOFF PASS | SIGNOFF PASS from the same `make signoff`, and with `--release` | still SIGNOFF PASS | met |
+| Sign-off of the ECO's database | | SIGNOFF PASS, 29 checks, frozen 7 of 7; 30 with `--release` at `4c3a8ac` | SIGNOFF PASS with its own configuration, frozen check included, and `--release` | met |
+| Release 1.2's database | SIGNOFF PASS | SIGNOFF PASS (28 checks) from the same `make signoff`; 29 with `--release` at `4c3a8ac` | still SIGNOFF PASS | met |
 | Setup at SS, func | +16.4 ps | +16.4 ps, TNS 0 | at least +10 ps, TNS 0 | met |
 | Hold, func and shift, SS TT FF | +9.6 ps worst | func +26.0, +16.3, +9.6 ps; shift +13.3, +10.4, +9.6 ps | no negative slack | met |
 | Worst data slew | 280.2 ps at FF | 300.2 ps at SS, 280.2 at FF | at most 304 ps | met, 3.8 ps margin |
@@ -357,6 +361,8 @@ shared machine took 32 minutes.
 database, reads each one back with the tool that would consume it, and
 compares its ports and pin sides with the RTL's top; a view that can't be
 read or disagrees fails the make.
+For release 1.3, `make eco-views` writes and reads back the same set from
+the ECO's database into `build/eco/views`.
 
 | View | Corners | Read back by |
 |---|---|---|
