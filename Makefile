@@ -122,16 +122,16 @@ gds-only:
 	@$(call digest,$(ROUTE_SETTINGS)) $(STAGE) 15_gds $(FLOW_DIR)/final.gds flow/gds.sh $(FLOW_DIR)/final.def \
 	  -- bash flow/gds.sh
 
-# Hand-off views (GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SDC
+# Hand-off views (GDS, abstract LEF, Liberty at SS, TT and FF in both modes, netlists, SDC
 # of each mode, SPEF), each read back, and the power report at TT
 views: gds
 	@$(MAKE) --no-print-directory views-only
 
 .PHONY: views-only
 views-only:
-	@$(call digest,$(ROUTE_SETTINGS)) $(STAGE) 16_views $(FLOW_DIR)/views/views.rpt flow/views.sh flow/views.tcl \
-	  scripts/check_views.sh scripts/check_views_common.tcl scripts/check_views_macro.tcl scripts/check_views_netlist.tcl scripts/check_views_gds.py \
-	  scripts/power_report.sh scripts/power_report.tcl scripts/power_design.tcl $(ROUTE_INPUTS) $(TYPICAL_LIBS) $(DESIGN_JSON) $(RTL_FILES) \
+	@$(call digest,$(ROUTE_SETTINGS)) $(STAGE) 16_views $(FLOW_DIR)/views/views.rpt flow/views.sh flow/views.tcl flow/timing_model.tcl \
+	  scripts/check_views.sh scripts/check_views_common.tcl scripts/check_views_macro.tcl scripts/check_views_model.tcl scripts/check_views_netlist.tcl scripts/check_views_gds.py \
+	  scripts/pin_antenna.tcl scripts/power_report.sh scripts/power_report.tcl scripts/power_design.tcl $(ROUTE_INPUTS) $(TYPICAL_LIBS) $(DESIGN_JSON) $(RTL_FILES) \
 	  tb/tau_engine_tb.sv tb/models/fakeram_32x46.sv tb/models/fakeram_256x128.sv $(wildcard tests/cases/*.hex) \
 	  $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds -- bash flow/views.sh
 

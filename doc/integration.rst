@@ -509,13 +509,193 @@ estimate (above).
 Hand-off views
 --------------
 
-``make gds`` writes the layout to ``build/flow/final.gds``, and ``make
-views`` writes the abstract LEF with pin placement, the Liberty models, the
-netlist with the stitched chains, the SPEF and the SDC of each mode to
-``build/flow/views``. The README lists the views with their corners. Each
-Liberty view is written in a session with only its own corner loaded, since
-with both loaded the fast view would take the slow clock-to-output delays
-and hide hold misses at the chip level. The Liberty views are written from
-a copy of the functional SDC without its driving cells and derates, since
-the model writer would otherwise count a BUFx4's drive into every arc
-(about 25 ps) and the chip's own drivers and derates would come on top.
+``make views`` writes the views of release 1.2's database to
+``build/flow/views``, and ``make eco-views`` the same set for release 1.3's
+ECO database (the current layout) to ``build/eco/views``. Each view is read
+back with the tool that consumes it before the make passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Corner
+     - Mode
+     - What it is for
+   * - ``tau_engine.gds``
+     -
+     -
+     - the layout, a copy of the final GDS
+   * - ``tau_engine.lef``
+     -
+     -
+     - abstract for placement and routing: pins on their sides and layers,
+       VDD and VSS on M8 and M9, M1 to M7 blocked
+   * - ``tau_engine_<corner>_<mode>_late.lib``
+     - SS, TT, FF
+     - func, shift
+     - timing model for the late (max) analysis: setup of the inputs,
+       latest clock-to-output, latest paths through the block
+   * - ``tau_engine_<corner>_<mode>_early.lib``
+     - SS, TT, FF
+     - func, shift
+     - timing model for the early (min) analysis: hold of the inputs,
+       earliest clock-to-output, earliest paths through the block
+   * - ``tau_engine.v``
+     -
+     -
+     - netlist without taps and fill, with the stitched chains
+   * - ``tau_engine_physical.v``
+     -
+     -
+     - netlist with taps, fill and supply connections
+   * - ``tau_engine_func.sdc``, ``tau_engine_shift.sdc``
+     -
+     - func, shift
+     - the block's constraints as the timer resolved them on the netlist
+   * - ``tau_engine.spef``
+     - all
+     -
+     - parasitics of the final extraction (the kit has one rule set)
+   * - ``tau_engine_pins.tsv``
+     -
+     -
+     - the cells behind each signal pin, for the chip's antenna check
+   * - ``tau_engine_power.rpt``
+     - TT
+     - func
+     - power at full load and idle, standard cells and macros apart
+
+The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V,
+0 C) of the kit's Liberty. Each pair of models is written in an OpenROAD
+session of its own with only its corner loaded, from the final database
+and its SPEF, because with several corners loaded the fast model would
+take the slow clock-to-output delays and hide hold misses at the chip.
+
+Timing models
+-------------
+
+The chip's timer reads the late model of a corner as its max library and
+the early model as its min library, so setup is timed on the late data and
+hold on the early data. In OpenSTA this is:
+
+.. code-block:: tcl
+
+   define_corners ss ff
+   read_liberty -corner ss -max tau_engine_ss_func_late.lib
+   read_liberty -corner ss -min tau_engine_ss_func_early.lib
+   read_liberty -corner ff -max tau_engine_ff_func_late.lib
+   read_liberty -corner ff -min tau_engine_ff_func_early.lib
+   # the block's own derate is already in the models
+   set_timing_derate -early -cell_delay 1.0 [get_cells u_tau_engine]
+   set_timing_derate -late -cell_delay 1.0 [get_cells u_tau_engine]
+
+Both libraries of a pair hold the same arcs and the same setup and hold
+values; they differ in the clock-to-output, through-path and transition
+tables. A chip that loads one library for both analyses gets late
+clock-to-output in its hold checks, which hides hold misses at its
+capturing flops.
+
+Every arc counts from the engine's clock pin. The setup and hold values
+and each clock-to-output include the block's own clock tree, and each
+clock pin carries the earliest early and the latest late arrival of its
+tree at the registers and macros (``min_clock_tree_path`` and
+``max_clock_tree_path``), so the chip can balance its tree to them. The
+clock-to-output and transition tables are indexed by the slew at the clock
+pin (10 to 120 ps) and the load on the output (1 to 32 fF). The setup and
+hold values and the insertion are indexed by the clock pin's slew. The
+data inputs' values were taken with a 15 ps transition at the pin.
+
+The late data carry the block's late derate and the early data its early
+derate, as sign-off applies them to the block: 5% on cells and nets (1.05
+and 0.95), 10% on the fakeram macros. Setup is the late data against the
+early clock, hold the early data against the late clock. The chip must
+apply no derate to the engine's cell, as in the example above. It must
+still add its own clock uncertainty, its derate on its own cells and nets
+(the wires to the engine's pins and its clock tree up to the clock pins),
+and its own clock reconvergence credit up to the engine's clock pins; the
+models hold none for paths inside the engine, which is exact, since an
+engine port has no common clock path with the engine's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - func
+     - shift
+   * - cand_*, tau_tready, inputs
+     - setup and hold against core_clk
+     - setup and hold against core_clk (10 ns)
+   * - apb_* inputs
+     - setup and hold against pclk
+     - setup and hold against core_clk, which clocks the APB interface
+       through ``tau_clock_mux``
+   * - scan_in
+     - setup and hold against core_clk
+     - setup and hold against core_clk
+   * - every output
+     - late and early clock-to-output from core_clk (streams, scan_out) or
+       pclk (APB)
+     - late and early clock-to-output from core_clk
+   * - core_rst_n, presetn
+     - setup against the first synchronizer stage without the clock's
+       latency, no hold, and the paths through the reset gates to
+       cand_tready, tau_tvalid and apb_pready
+     - none, held high
+   * - test_mode, scan_enable
+     - none, held at 0
+     - none, held at 1
+   * - pclk
+     - clock
+     - none, held by the tester
+
+The resets are synchronized inside the block, so the functional SDC bounds
+each of them by one period of its clock without clock latency
+(``set_max_delay -ignore_clock_latency``, 941 ps and 10 ns) and makes no
+hold check. The scan inputs of the chains that begin with a pclk flop get
+the same one-period bound from core_clk in the functional mode. The model
+values of these checks leave the clock latency out for the same reason, so
+the chip must bound the paths to those engine pins in the same way, for
+example ``set_max_delay 941 -ignore_clock_latency -from [get_ports
+core_rst_n] -to [get_clocks core_clk]`` and ``set_false_path -hold`` on
+the same path. The read-back writes these bounds for each corner and mode
+(``readback/tau_engine_<corner>_<mode>.bounded.tsv``). test_mode and scan_enable are constant in each mode, and the chip
+must hold them with ``set_case_analysis`` as the block's SDC does. core_clk
+and pclk share no arc, and no arc relates a port to both.
+
+In shift mode the models time what the block's flow times: the scan flops'
+SE pins are held at 1 in place of the port, because OpenSTA passes no
+clock through a clock gate whose SE is held at 1 (see Scan and test).
+
+The models leave out:
+
+- the macros' own figures, which rest on abstract, typical-only fakeram
+  views, so every path into or out of a macro inside the block is an
+  estimate,
+- the dependence of an input's setup and hold on its data slew, since each
+  was taken at 15 ps,
+- the resistance of the wire between a pin and its first cell inside the
+  block: a pin holds its net's whole capacitance, so the chip's driver sees
+  a larger load than it does in the block. With the SDC's BUFx4 on every
+  input, the top's clock arrives up to 6.3 ps later than in the block at
+  SS, because core_clk's net inside the block is long (see the run record
+  of release 1.4),
+- loads beyond 32 fF and clock slews beyond 120 ps, which the timer
+  extrapolates,
+- power, noise and the inside of the block, which only the netlist and
+  SPEF give.
+
+Antenna data
+------------
+
+The abstract carries no antenna data. OpenROAD's ``write_abstract_lef``
+writes each pin's direction, use and shape only. It wrote no antenna line
+even when the cells behind a pin had been given antenna areas in a scratch
+session, and the ASAP7 technology, cell and macro LEFs carry no antenna
+rule or area to begin with. The chip's antenna check therefore cannot
+account for the gate and diffusion area behind an engine pin from the
+abstract, and ASAP7 gives it no rule to check against.
+``tau_engine_pins.tsv`` lists for each signal pin its layer, the cell
+input pins on its net (for an input) or its driver (for an output), and
+the antenna areas that those cells' LEF masters carry, which on ASAP7 is
+none. Every input drives one cell input pin, apart from scan_enable (a
+buffer and three scan flops) and the four unread inputs (none).

@@ -23,9 +23,9 @@ mkdir -p "$views"
 find "$views" -mindepth 1 -maxdepth 1 ! -name power -exec rm -rf {} +
 mkdir -p "$work" "$logs"
 
-# One OpenROAD session for each corner's Liberty and for each mode's SDC,
-# as many at a time as there are threads
-sessions=(ss tt ff func shift)
+# One OpenROAD session for each corner and mode's timing models and for
+# each mode's SDC, as many at a time as there are threads
+sessions=(ss_func ss_shift tt_func tt_shift ff_func ff_shift func shift)
 jobs=$((threads < ${#sessions[@]} ? threads : ${#sessions[@]}))
 pids=()
 for session in "${sessions[@]}"; do
@@ -33,8 +33,10 @@ for session in "${sessions[@]}"; do
     wait "${pids[0]}"
     pids=("${pids[@]:1}")
   fi
+  script=flow/views.tcl
+  [[ $session == *_* ]] && script=flow/timing_model.tcl
   (
-    VIEW_SESSION=$session openroad -no_init -no_splash -exit -threads 1 flow/views.tcl > "$logs/$session.log" 2>&1
+    VIEW_SESSION=$session openroad -no_init -no_splash -exit -threads 1 $script > "$logs/$session.log" 2>&1
     echo $? > "$logs/$session.status"
   ) &
   pids+=($!)
@@ -48,8 +50,10 @@ for session in "${sessions[@]}"; do
     failed=1
   fi
 done
-expected=("$TOP.lef" "$TOP.v" "${TOP}_physical.v" "$TOP.spef" "${TOP}_func.sdc" "${TOP}_shift.sdc"
-  "${TOP}_ss.lib" "${TOP}_tt.lib" "${TOP}_ff.lib")
+expected=("$TOP.lef" "$TOP.v" "${TOP}_physical.v" "$TOP.spef" "${TOP}_func.sdc" "${TOP}_shift.sdc")
+for session in "${sessions[@]}"; do
+  [[ $session == *_* ]] && expected+=("${TOP}_${session}_late.lib" "${TOP}_${session}_early.lib")
+done
 for file in "${expected[@]}"; do
   [ -s "$views/$file" ] || { echo "views: $file was not written" >&2; failed=1; }
 done
@@ -65,6 +69,15 @@ VIEWS=$views DEF=$FLOW_DIR/final.def WORK_DIR=$work THREADS=$threads bash script
 readback_status=${PIPESTATUS[0]}
 echo "read-back in $((SECONDS - readback_start)) s"
 [ "$readback_status" -eq 0 ] || fail "a view does not read back, log in $work/readback.log"
+
+# Cells behind each signal pin. The abstract carries no antenna areas, so
+# this table is what the chip's antenna check has of the block.
+FLOW_DIR=$FLOW_DIR REPORT=$views/${TOP}_pins.tsv openroad -no_init -no_splash -exit -threads 1 scripts/pin_antenna.tcl \
+  > "$logs/pins.log" 2>&1
+pins_status=$?
+grep -E '^(FAIL|pin antenna)' "$logs/pins.log"
+[ $pins_status -eq 0 ] && [ -s "$views/${TOP}_pins.tsv" ] && ! grep -q '^FAIL' "$logs/pins.log" \
+  || fail "the pin table failed, log in $logs/pins.log"
 
 # Power at TT from the workload run on the final netlist and its SPEF. A
 # missed idle target is reported, not fatal here, since the own checks
@@ -95,14 +108,14 @@ summary=$views/views.rpt
   done <<EOF
 $TOP.gds|layout, a copy of final.gds
 $TOP.lef|abstract: pins on their sides, VDD and VSS on M8 and M9, M1 to M7 blocked
-${TOP}_ss.lib|functional-mode timing model, SS
-${TOP}_tt.lib|functional-mode timing model, TT
-${TOP}_ff.lib|functional-mode timing model, FF
+$(for corner in ss tt ff; do for mode in func shift; do for side in late early; do
+  echo "${TOP}_${corner}_${mode}_$side.lib|$mode mode timing model, $side data, ${corner^^}"; done; done; done)
 $TOP.v|netlist without taps and fill
 ${TOP}_physical.v|netlist with taps, fill and supplies
 ${TOP}_func.sdc|functional mode constraints as written for the netlist
 ${TOP}_shift.sdc|scan shift mode constraints as written for the netlist
 $TOP.spef|parasitics of the final extraction
+${TOP}_pins.tsv|cells behind each signal pin, with the antenna areas that their masters carry
 ${TOP}_power.rpt|power at TT, full load and idle
 EOF
   echo

@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
 # Reads each hand-off view back with the tool that consumes it and holds its
 # ports and pin sides to the RTL's
-#   VIEWS=build/flow/views DEF=build/flow/final.def [ONLY="macro netlist gds"] scripts/check_views.sh
-# ONLY may also name one netlist session: netlist_func, netlist_shift or netlist_physical.
+#   VIEWS=build/flow/views DEF=build/flow/final.def [ONLY="macro model netlist gds"] scripts/check_views.sh
+# ONLY may also name one netlist session (netlist_func, netlist_shift or netlist_physical) or one
+# corner and mode of the models (model_ss_func and so on).
 set -uo pipefail
 
 views=${VIEWS:-build/flow/views}
 def=${DEF:-build/flow/final.def}
-only=${ONLY:-macro netlist gds}
+only=${ONLY:-macro model netlist gds}
 work=${WORK_DIR:-$views/readback}
 threads=${THREADS:-3}
 top=${TOP:-tau_engine}
@@ -110,6 +111,27 @@ start() {
   pids+=($!)
 }
 common=(VIEWS="$views" PORTS="$ports" TOP="$top")
+
+# Yosys reads both libraries of a corner and mode with no warning
+yosys_models() {
+  local failed=0
+  for side in late early; do
+    local file=$views/${top}_$1_$side.lib
+    if [ ! -f "$file" ]; then
+      echo "FAIL model $1 $side yosys: no $file"
+      failed=1
+      continue
+    fi
+    local log=$work/yosys_$1_$side.log
+    if yosys -p "read_liberty -lib $file" > "$log" 2>&1 && ! grep -qiE '^(warning|error)' "$log"; then
+      echo "PASS model $1 $side yosys: $(basename "$file") read with no warning"
+    else
+      echo "FAIL model $1 $side yosys: $(grep -iE '^(warning|error)' "$log" | head -n 1)"
+      failed=1
+    fi
+  done
+  [ $failed -eq 0 ] && echo "YOSYS PASS" || echo "YOSYS FAIL"
+}
 for check in $only; do
   case $check in
     macro)
@@ -119,6 +141,14 @@ for check in $only; do
       [ "$check" = netlist ] && sessions="func shift physical"
       for session in $sessions; do
         start "netlist_$session" env "${common[@]}" SESSION=$session $openroad_run scripts/check_views_netlist.tcl
+      done ;;
+    model | model_*)
+      sessions=${check#model_}
+      [ "$check" = model ] && sessions="ss_func ss_shift tt_func tt_shift ff_func ff_shift"
+      for session in $sessions; do
+        start "model_$session" env "${common[@]}" DIE="$die_width $die_height" CORNER="${session%_*}" MODE="${session#*_}" \
+          WORK="$work" $openroad_run scripts/check_views_model.tcl
+        start "yosys_$session" yosys_models "$session"
       done ;;
     gds)
       start gds env "${common[@]}" DIE="$die_width $die_height" "$PYTHON_EXE" scripts/check_views_gds.py ;;

@@ -45,7 +45,7 @@ plant() {
   for path in "$views"/*; do
     [ -f "$path" ] && ln -s "$(realpath "$path")" "$copy/"
   done
-  for path in "$views"/readback/*.tsv; do
+  for path in "$views"/readback/*.tsv "$views"/readback/*_top.sdc; do
     ln -s "$(realpath "$path")" "$copy/readback/"
   done
   if [ "$file" != - ]; then
@@ -174,24 +174,51 @@ plant lef_supply_name macro 'test top supplies' "$top.lef" lef_supply_name
 lef_pin_renamed() { text_edit "$1" "$2" "text.replace('PIN tau_tlast\n', 'PIN tau_last\n').replace('END tau_tlast\n', 'END tau_last\n')"; }
 plant lef_pin_renamed macro 'test top link' "$top.lef" lef_pin_renamed
 
-# Liberty
+# Timing models
 lib_truncated() { head -c 50000 "$1" > "$2"; }
-plant lib_truncated macro 'liberty tt read' "${top}_tt.lib" lib_truncated
+plant lib_truncated model_tt_func 'model tt_func late read' "${top}_tt_func_late.lib" lib_truncated
 
-lib_pin_missing() { text_edit "$1" "$2" "text.replace(group(text, 'pin(\"apb_pslverr\")'), '')"; }
-plant lib_pin_missing macro 'liberty ss ports;liberty ss read' "${top}_ss.lib" lib_pin_missing
+lib_pin_missing() { text_edit "$1" "$2" "text.replace(group(text, 'pin (apb_pslverr)'), '')"; }
+plant lib_pin_missing model_ss_func 'model ss_func late ports;model ss_func arcs' "${top}_ss_func_late.lib" lib_pin_missing
 
+lib_area() { sed 's/^    area : .*/    area : 13918.746;/' "$1" > "$2"; }
+plant lib_area model_ff_shift 'model ff_shift early area' "${top}_ff_shift_early.lib" lib_area
 
-# cand_tvalid checked against pclk
-lib_related_clock() {
-  text_edit "$1" "$2" "text.replace(group(text, 'pin(\"cand_tvalid\")'),
-    group(text, 'pin(\"cand_tvalid\")').replace('related_pin : \"core_clk\"', 'related_pin : \"pclk\"'))"
+lib_supply() { text_edit "$1" "$2" "text.replace('pg_type : primary_ground;', 'pg_type : backup_ground;')"; }
+plant lib_supply model_tt_shift 'model tt_shift late supplies' "${top}_tt_shift_late.lib" lib_supply
+
+# tau_tready checked against pclk as well
+lib_second_clock() {
+  text_edit "$1" "$2" "text.replace(group(text, 'pin (tau_tready)'),
+    group(text, 'pin (tau_tready)').replace('related_pin : \"core_clk\"', 'related_pin : \"pclk\"', 1))"
 }
-plant lib_related_clock macro 'liberty ss inputs' "${top}_ss.lib" lib_related_clock
+plant lib_second_clock model_ss_func 'model ss_func clocks' "${top}_ss_func_late.lib" lib_second_clock
 
-# The slow corner's model handed off as the fast one
-lib_wrong_corner() { sed "s/${top}_ss/${top}_ff/" "$(dirname "$1")/${top}_ss.lib" > "$2"; }
-plant lib_wrong_corner macro 'liberty ff outputs' "${top}_ff.lib" lib_wrong_corner
+# The early library a copy of the late one, so hold at the top reads late data
+lib_no_early() { sed "s/${top}_ss_func_late/${top}_ss_func_early/" "$(dirname "$1")/${top}_ss_func_late.lib" > "$2"; }
+plant lib_no_early model_ss_func 'model ss_func slack' "${top}_ss_func_early.lib" lib_no_early
+
+# The late library written from the functional SDC without its derates
+lib_no_derate() {
+  local flow=$build/lib_no_derate/flow
+  mkdir -p "$flow"
+  for file in final.odb final.spef; do
+    ln -sf "$(realpath "$(dirname "$views")/$file")" "$flow/$file"
+  done
+  grep -v '^ *set_timing_derate' "$SDC_FUNC" > "$flow/func.sdc"
+  FLOW_DIR=$flow SDC_FUNC=$flow/func.sdc VIEW_SESSION=ss_func openroad -no_init -no_splash -exit -threads 1 \
+    flow/timing_model.tcl > "$flow/model.log" 2>&1 || return 1
+  cp "$flow/views/${top}_ss_func_late.lib" "$2"
+}
+plant lib_no_derate model_ss_func 'model ss_func slack' "${top}_ss_func_late.lib" lib_no_derate
+
+# The shift models timed on pclk, which has no clock while shifting
+lib_shift_clock() { sed 's/related_pin : "core_clk"/related_pin : "pclk"/' "$1" > "$2"; }
+plant lib_shift_clock model_ss_shift 'model ss_shift slack' "${top}_ss_shift_late.lib" lib_shift_clock
+
+# The slow corner's late library handed off as the fast one's
+lib_wrong_corner() { sed "s/${top}_ss_func/${top}_ff_func/" "$(dirname "$1")/${top}_ss_func_late.lib" > "$2"; }
+plant lib_wrong_corner model_ff_func 'model ff_func slack' "${top}_ff_func_late.lib" lib_wrong_corner
 
 # Layout
 gds_truncated() { head -c 1000000 "$1" > "$2"; }
