@@ -7,6 +7,22 @@ lands it and the run that made its figures, and compares those figures
 with the release before. The run records in ``runs/`` give the tool's own
 lines. The targets of the current release are in the README.
 
+Release 1.4
+-----------
+
+Release 1.4 comes from run ``views-01`` (record ``runs/views-01.rst``). Its
+layout is release 1.3's, and it changes only the hand-off views. In place
+of one late Liberty model without derate for each corner in the functional
+mode, every corner (SS, TT, FF) and mode (func, shift) has a late and an
+early library, with the block's 5% derate in each, tables of clock slew
+and output load for every clock-to-output, and the clock insertion on each
+clock pin. The read-back places the engine as a cell in a test top under
+the block's port constraints and holds the slack at every port to the
+routed block's. The abstract carries no antenna data, because the abstract
+writer writes none, so the views add a table of the cells behind each pin.
+
+RELEASE_BUILD
+
 Release 1.3
 -----------
 

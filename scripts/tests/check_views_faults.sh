@@ -45,7 +45,7 @@ plant() {
   for path in "$views"/*; do
     [ -f "$path" ] && ln -s "$(realpath "$path")" "$copy/"
   done
-  for path in "$views"/readback/*.tsv "$views"/readback/*_top.sdc; do
+  for path in "$views"/readback/*.tsv "$views"/readback/*_top.sdc "$views"/readback/*_drive.sdc; do
     ln -s "$(realpath "$path")" "$copy/readback/"
   done
   if [ "$file" != - ]; then
@@ -200,10 +200,10 @@ plant lib_no_early model_ss_func 'model ss_func slack' "${top}_ss_func_early.lib
 
 # The late library written from the functional SDC without its derates
 lib_no_derate() {
-  local flow=$build/lib_no_derate/flow
+  local flow=$build/lib_no_derate/flow name
   mkdir -p "$flow"
-  for file in final.odb final.spef; do
-    ln -sf "$(realpath "$(dirname "$views")/$file")" "$flow/$file"
+  for name in final.odb final.spef; do
+    ln -sf "$(realpath "$(dirname "$views")/$name")" "$flow/$name"
   done
   grep -v '^ *set_timing_derate' "$SDC_FUNC" > "$flow/func.sdc"
   FLOW_DIR=$flow SDC_FUNC=$flow/func.sdc VIEW_SESSION=ss_func openroad -no_init -no_splash -exit -threads 1 \

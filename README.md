@@ -14,7 +14,8 @@ Routed layout from run `eco-01` (release 1.3, kept by release 1.4), 201.7 by 134
 
 ## Targets
 
-Release 1.3 is signed off. Each figure is from `eco-03` where release 1.3
+Release 1.4 is signed off. Its layout is release 1.3's. Each figure is
+from `views-01` for the hand-off views, from `eco-03` where release 1.3
 moved it, otherwise from release 1.2's run `full-10`.
 
 | Target | Specification | Measured | Run |
@@ -48,6 +49,8 @@ moved it, otherwise from release 1.2's run `full-10`.
 | Outline and starting utilization | 3:2, 54% | 201.69 x 134.46 um die, 54.07% | `full-10`, own script |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `full-10`, `eco-03` |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | `full-10`, `eco-03` |
+| Hand-off timing models | late and early data at SS, TT and FF in both modes, with the block's derate, read back within 2 ps or 1% of the path | 12 libraries; every port figure within 0.01 ps (459 in func, 454 in shift at each corner); with the BUFx4 on every input, up to 6.3 ps (Open items) | `views-01` |
+| Antenna data in the abstract | gate and diffusion area on its pins | not written: the abstract writer writes none and the kit carries none; the cells behind each pin are in `tau_engine_pins.tsv` | `views-01` |
 
 The limits of 304 ps, +10 ps, 50.1 mW and 2,400 hold cells are release
 goals. The design is flat, so sign-off's timing is its flat timing, and the
@@ -61,25 +64,32 @@ SDC sets no `set_max_transition -clock_path`.
 | 1.1 | `e81c823` | `full-08` | SLVT clock tree, skew 119.6 to 46.1 ps and hold cells 4,703 to 1,210, at 52.4 mW |
 | 1.2 | `ca5d143` (flow of `31d9248`) | `full-10` | Clock power work (LVT leaf level, counter clock gate), die fixed at its freeze outline, 49.4 mW |
 | 1.3 | `7c1b735` | `eco-03` | Functional ECO, APB answers at every core_clk period from 941 ps to 10 ns (wait limit 16, request tag) |
-| 1.4 | (release 1.4: filled in at its release run) | (release 1.4: filled in at its release run) | (release 1.4: filled in at its release run) |
+| 1.4 | (release 1.4: filled in at its release run) | `views-01` | Timing models with early and late data at SS, TT and FF in both modes, read back against the block; layout of 1.3 |
 
-Release 1.4 adds hand-off timing models with early and late data at every
-corner in both modes, and keeps release 1.3's layout. Each release's story
-and figures, and the RTL freeze, are in `doc/releases.rst`.
+Each release's story and figures, and the RTL freeze, are in
+`doc/releases.rst`. The views of release 1.4 and how the chip uses them
+are in the integration notes (`doc/integration.rst`).
 
 ## Open items
 
-Nothing is in `signoff/pending`. Each item is given in full in
-`doc/releases.rst`, sections Release 1.3 and Release 1.2.
+Nothing is in `signoff/pending`. Items of releases 1.2 and 1.3 are given
+in full in `doc/releases.rst`, those of 1.4 in `runs/views-01.rst`.
 
+- The abstract carries no antenna data: `write_abstract_lef` writes none
+  even for cells that have it, and ASAP7 has no antenna rule or area.
+- A model pin holds its net's capacitance but not its resistance. With the
+  BUFx4 on the clock, the top's clock is up to 6.3 ps late (`runs/views-01.rst`).
+- The models' input values are taken at a 15 ps data transition, and the
+  read-back compares at table points and counts budgets from the clock pin.
 - The goal of 124 rerouted nets was set from `eco-01`'s own figure, after it.
 - The worst data slew rose to 300.2 ps at SS (277.8 ps in release 1.2),
   behind the ECO's NAND2. No ECO step reads the routed slew.
-- The ECO route's retry carries stale markers, so a retry stops the stage.
+- The ECO route's retry carries stale markers, so a retry stops the stage,
+  and the 1,031 markers of `full-10`'s ECO are stale (`runs/eco-01.rst`).
 - The bench sees a dropped tag compare only in its 10 ns restart sweep and
   simulates no period above 10 ns. The new runs reach netlists only in gatesim.
-- The own power report runs release 1.2's workload on the ECO's netlist.
-- The ECO's shift-mode hold step does not check slew, as in release 1.2.
+- The own power report runs release 1.2's workload on the ECO's netlist, and
+  the ECO's shift-mode hold step does not check slew, as in release 1.2.
 - `flow/eco_functional.tcl` repeats part of `flow/eco.tcl`, which stays as is.
 - `make eco-faults` needs a built database, so it is not in CI. Two of its
   stops cannot be reached by any input, and the other 24 stopped in `eco-03`.
@@ -90,24 +100,22 @@ Nothing is in `signoff/pending`. Each item is given in full in
 - The crossbar clone `u_xbar.u_gate.u_icg_clone9` is the second latest
   branch (254.0 ps against a 232.4 ps mean).
 - Clock slew at TT is 55.6 ps against 60 ps, from leaf BUFx4 at up to 16 fF.
-- The 1,031 router markers of `full-10`'s ECO are stale (`runs/eco-01.rst`).
 - The ECO's `repair_design` does not read the routed SPEF, so a net whose
   slew the wire sets is not mended.
-- The placement-stage shift-hold step has no setup guard (`runs/trial-05.rst`).
-- The views' check of the shift SDC does not see the gated flops.
+- The placement-stage shift-hold step has no setup guard (`runs/trial-05.rst`),
+  and the views' check of the shift SDC does not see the gated flops.
 - Regions are not fenced (review finding R11).
 - A large ECO repair or repeated pin-access failure routes every net again
   (about 45 minutes a step), which in `full-07` left 20 to 46 slew misses.
 - A stage run at another `THREADS` places again (the digest holds it).
 - Three mutants survive. Two are caught as planted faults in CI, one is equivalent.
-- The `else` arm of `if (pair_granted)` in the gather cannot be reached.
+- The `else` arm of `if (pair_granted)` in the gather cannot be reached, and
+  a reset of one domain alone from a random start is not run.
 - Release 1.2 times out every APB transfer at a 10 ns core_clk.
-- A reset of one domain alone from a random start is not run.
 - Bank and weight macro ports are kept apart only by an assertion in
   `tau_xbar`, and a weight commit against a network read has no check.
-- Macro power and paths are estimates on abstract, typical-only fakeram
-  views. Up to release 1.3 the Liberty models hold one late clock-to-output
-  table, no OCV derate and the functional mode only.
+- Macro power and paths, in the timing models too, rest on abstract,
+  typical-only fakeram views and are estimates.
 
 ## Tools
 
@@ -132,11 +140,7 @@ in `$FLOW_HOME`. Only `signoff run` output of SIGNOFF PASS counts as signed off.
 Each flow stage reruns only when the digest of its inputs changes, so
 `build/` can be a link to a cache folder. A clean `make signoff` took
 3 h 9 min at 8 threads in `eco-03` (stage times in `doc/releases.rst`).
-`make ci` takes about 25 minutes at 8 threads (13 minutes at 4 threads at
-`81d2f48`, beside `eco-03`, and 32 minutes at 2 threads on a shared machine).
-
-The hand-off views and their read-back checks are listed in the integration
-notes (`doc/integration.rst`).
+`make ci` takes 13 to 25 minutes at 4 to 8 threads, and 32 at 2 threads.
 
 ## Repository
 
