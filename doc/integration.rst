@@ -662,6 +662,15 @@ the same path. The read-back writes these bounds for each corner and mode
 must hold them with ``set_case_analysis`` as the block's SDC does. core_clk
 and pclk share no arc, and no arc relates a port to both.
 
+The views stage reads every pair back into OpenROAD in a test top, the
+engine as its cell under the block's port constraints with budgets
+counted from the clock pins, and compares the slack at every port with
+the routed block's own. In run ``views-01`` all 459 port figures of the
+functional mode and 454 of the shift mode agreed within 0.01 ps at every
+corner. With the SDC's BUFx4 driving every input of both, the chip-side
+figures came out up to 6.3 ps late at SS (4.6 ps at FF), from the
+resistance limit below.
+
 In shift mode the models time what the block's flow times: the scan flops'
 SE pins are held at 1 in place of the port, because OpenSTA passes no
 clock through a clock gate whose SE is held at 1 (see Scan and test).
@@ -677,8 +686,8 @@ The models leave out:
   block: a pin holds its net's whole capacitance, so the chip's driver sees
   a larger load than it does in the block. With the SDC's BUFx4 on every
   input, the top's clock arrives up to 6.3 ps later than in the block at
-  SS, because core_clk's net inside the block is long (see the run record
-  of release 1.4),
+  SS in ``views-01``, because core_clk's net inside the block carries
+  15.9 fF,
 - loads beyond 32 fF and clock slews beyond 120 ps, which the timer
   extrapolates,
 - power, noise and the inside of the block, which only the netlist and
@@ -697,5 +706,6 @@ abstract, and ASAP7 gives it no rule to check against.
 ``tau_engine_pins.tsv`` lists for each signal pin its layer, the cell
 input pins on its net (for an input) or its driver (for an output), and
 the antenna areas that those cells' LEF masters carry, which on ASAP7 is
-none. Every input drives one cell input pin, apart from scan_enable (a
-buffer and three scan flops) and the four unread inputs (none).
+none. Every input drives one cell input pin, apart from the four unread
+inputs, which drive none, and scan_enable in the ECO's database, which
+also drives the three scan flops that the ECO added.

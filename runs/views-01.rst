@@ -7,7 +7,8 @@ What changed is the views stage (``make views`` and ``make eco-views``):
 the Liberty models of the block, a table of the cells behind each pin, and
 the read-back that holds the models to the routed block. The models were
 first written and read back on ``eco-03``'s two databases while the
-scripts were written; views-01 then rebuilt everything from a fresh clone.
+scripts were written; views-01 then rebuilt everything from a fresh clone
+of ``9298c8f`` with an empty ``build/`` and one ``make signoff THREADS=8``.
 
 What the views held before
 --------------------------
@@ -144,40 +145,51 @@ port, through paths apart, is compared with the routed block's under the
 same constraints. The bound is 2 ps or 1% of the path that the model
 stands for, whichever is larger.
 
-On ``eco-03``'s databases every corner and mode passed, with every
-difference under 0.01 ps:
+In views-01 every corner and mode of both databases passed, each with
+every difference under 0.01 ps (the reports print 0.00), and the whole
+read-back passed with 138 checks on each database:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner and mode
      - Port figures
-     - Largest difference
-     - With the BUFx4 on every input (not judged)
+     - Off
+     - With the BUFx4 on every input (not judged), ECO / release 1.2
    * - SS func
      - 459
-     - under 0.01 ps
-     - -6.3 ps (scan_out[0] setup)
+     - 0
+     - -6.31 / -6.29 ps (scan_out setup)
    * - SS shift
      - 454
-     - under 0.01 ps
-     - -6.3 ps
+     - 0
+     - -6.31 / -6.29 ps
    * - TT func
      - 459
-     - under 0.01 ps
-     - -5.5 ps
+     - 0
+     - -5.47 / -5.46 ps
    * - TT shift
      - 454
-     - under 0.01 ps
-     - -5.5 ps
+     - 0
+     - -5.47 / -5.46 ps
    * - FF func
      - 459
-     - under 0.01 ps
-     - -4.6 ps
+     - 0
+     - -4.56 / -4.55 ps
    * - FF shift
      - 454
-     - under 0.01 ps
-     - -4.6 ps
+     - 0
+     - -4.56 / -4.55 ps
+
+A port figure is the worst setup or hold slack of the paths from an input
+or to an output, with the paths through the block apart. The functional
+mode has five more than the shift mode: the reset inputs' and the reset
+gates' outputs' paths. The unread inputs, test_mode, scan_enable and (in
+shift) pclk and the resets are unconstrained in the block and through the
+models alike. The bounds at the inputs were the same at every corner:
+core_rst_n (941 ps) and presetn (10 ns) at their synchronizers, and
+scan_in[2] and scan_in[3] (941 ps from core_clk), whose chains begin with a
+pclk flop.
 
 The last column repeats the comparison with the SDC's BUFx4 driving every
 input of the top and of the block. A model pin holds its net's whole
@@ -236,3 +248,41 @@ views of ``eco-03`` (``VIEWS FAULTS PASS``, 10 minutes at 4 jobs; the
 derate fault runs the model writer once more). The first run could not
 plant the derate fault, because the fault's loop variable overwrote the
 caller's file name; it was made local.
+
+The release build
+-----------------
+
+The stages, from the make log (seconds, 8 threads; a local ``make ci`` at
+4 threads ran beside it for its first 19 minutes):
+
+.. code-block:: text
+
+   release 1.2 (build/flow)                 the ECO (build/eco)
+   1_synth            80                    20_eco_src        0
+   1_units            51                    1_synth          96   (patched RTL)
+   2_floorplan        17                    20_eco_diff      23
+   3_pdn              37                    21_eco         2807
+   4_scan_swap        71                    15_gds           19
+   5_global_place    468                    16_views        849
+   6_scan_stitch      50
+   7_repair           87
+   8_detail_place     88
+   9_cts             392
+   10_shift_hold      72
+   11_global_route   167
+   12_detail_route  1600
+   13_finish         111
+   14_eco           2171
+   15_gds             14
+   16_views          743
+
+The views stage grew from about 400 s to 743 s and 849 s: the six model
+sessions take about 4 minutes each beside the two SDC sessions, and the
+power report ran slower beside the other stages.
+
+Release 1.2's ``final.def`` has the checksum of ``eco-03``'s
+(``dd9411f44ebd391a27cbecfe92fe2f3c``), and so has the ECO's
+(``5f9e7028fc885ea541be06a62d8fe4ea``, the same as ``eco-02``'s), so the
+layout of both databases is byte for byte release 1.3's. The GDS of
+release 1.2 differs from ``eco-03``'s in 976 bytes, all in the date fields
+of the structure headers.
