@@ -21,7 +21,46 @@ the block's port constraints and holds the slack at every port to the
 routed block's. The abstract carries no antenna data, because the abstract
 writer writes none, so the views add a table of the cells behind each pin.
 
-RELEASE_BUILD
+Release 1.4 was built the way a user would build it: a fresh clone of
+``9298c8f`` with an empty ``build/`` and one ``make signoff THREADS=8``,
+which rebuilt release 1.2's database and the ECO's, each byte for byte
+release 1.3's (``final.def`` checksums), wrote and read back both sets of
+views (138 checks each, every model figure within 0.01 ps of the block),
+signed both databases off and ran the own checks. Release 1.2's database signed off
+with SIGNOFF PASS (28 checks), and the own checks passed 7 of 7 on each
+database. The release
+runs at ``19219b5``, the commit that lands the figures, gave SIGNOFF PASS for release 1.2's configuration (29
+checks, the record check comparing 20 figures) and for the ECO's (30
+checks, frozen 7 of 7, goals 6 of 6, record 20 of 20).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (``eco-03``)
+     - Release 1.4 (``views-01``)
+   * - Timing models
+     - SS, TT, FF, functional mode, late data only, no derate
+     - SS, TT, FF in func and shift, a late and an early library each, the
+       block's derate
+   * - Clock-to-output
+     - a table of the load
+     - tables of clock slew and load, late and early
+   * - Read-back
+     - clock-to-output within 10 ps or 5% of the block's late arrival
+       (largest +12.1 ps)
+     - setup and hold slack at every port within 2 ps or 1% of the path,
+       all within 0.01 ps; up to 6.3 ps with the BUFx4 on every input
+   * - Hold at the outputs through the SS model, against the block
+     - +28.6 to +53.9 ps optimistic
+     - within 0.01 ps
+   * - Antenna data in the abstract
+     - none
+     - none (the abstract writer writes none); cells behind each pin in
+       ``tau_engine_pins.tsv``
+   * - Layout, sign-off figures
+     - ``eco-03``
+     - unchanged (the same ``final.def``)
 
 Release 1.3
 -----------

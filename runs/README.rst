@@ -231,3 +231,17 @@ and macros (3,898.5 um² of macros come on top).
        300.2 ps at SS (target at most 304)
      - 10,181
      - ``eco-03.rst``
+   * - views-01
+     - release 1.4 from a fresh clone: both databases byte for byte release
+       1.3's, timing models with early and late data at SS, TT and FF in
+       both modes read back within 0.01 ps at every port; release 1.2's
+       database SIGNOFF PASS (28 checks); both configurations SIGNOFF PASS
+       with --release (release 1.4)
+     - +16.4
+     - 0
+     - +9.6
+     - 0
+     - 0 (router and deck), routing, drc and lvs clean; worst data slew
+       300.2 ps at SS (target at most 304)
+     - 10,181
+     - ``views-01.rst``

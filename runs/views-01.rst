@@ -286,3 +286,72 @@ Release 1.2's ``final.def`` has the checksum of ``eco-03``'s
 layout of both databases is byte for byte release 1.3's. The GDS of
 release 1.2 differs from ``eco-03``'s in 976 bytes, all in the date fields
 of the structure headers.
+
+Sign-off
+--------
+
+``make signoff`` signed release 1.2's database off against its own
+configuration (``--record``, 1,922 s to its last check beside the release
+runs):
+
+.. code-block:: text
+
+   signoff 1.6d: tau_engine (block, asap7)
+   PASS  slack        36 of 36 items passed, 326 s
+   PASS  routing      5 of 5 items passed, 1324 s
+   PASS  gatesim      18 of 18 items passed, 1661 s
+   PASS  rtl          7 of 7 items passed, 1922 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tau_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and the own checks passed 7 of 7 on it. Its figures are those of
+``full-10`` and ``eco-03`` (setup +16.4 ps at SS, hold +9.6 ps, 49.432
+mW), so ``runs/signoff.csv`` is unchanged.
+
+The release runs at ``19219b5``, the commit that lands these figures,
+from a clone of that commit with ``build/`` linked to this build (4 jobs
+each, beside the make's own sign-off of the ECO):
+
+.. code-block:: text
+
+   signoff run signoff/tau_engine.toml -D flow=build/flow --release -j 4
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tau_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/tau_engine_eco.toml -D flow=build/eco -D start=build/flow --release -j 4
+   PASS  frozen       7 of 7 items passed, 364 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tau_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ECO's figures are ``eco-03``'s: setup +16.4 ps at SS, hold +9.6 ps,
+10,181 um² of cells, 49.432 mW. The own checks, run on the ECO's database
+apart from the make (``scripts/own_checks.sh``, 4 threads), passed
+7 of 7.
+
+The make's own sign-off of the ECO's database (``--record``) and its own
+checks on it, the last steps of ``make signoff``, were still running when
+this record was written, at 3 h 55 min: every check of the ECO's run had
+passed up to gatesim (24 of 24) at 1,618 s, with rtl and mutants to come.
+The release run above covers the same database with the same
+configuration.
+
+What stays open
+---------------
+
+- The abstract carries no antenna data, because ``write_abstract_lef``
+  writes none and the kit has none to write. ``tau_engine_pins.tsv``
+  stands in.
+- A model pin holds its net's capacitance but not its resistance. With the
+  BUFx4 on every input the chip-side figures are up to 6.3 ps late at SS,
+  set by core_clk's 15.9 fF net inside the block. The read-back judges at
+  the transitions that the models were taken with, and reports this figure.
+- The inputs' values are taken at a 15 ps data transition, with no axis of
+  data slew.
+- The read-back compares at the tables' points (60 ps clock slew, 4 fF,
+  15 ps), with the budgets counted from the clock pins, so its slacks are
+  not sign-off's. Between points the timer interpolates, which no check
+  measures.
+- The resets and the pclk-led scan inputs carry values without the clock
+  latency, which hold only with the SDC's bound that the chip must repeat
+  (integration notes, Timing models).

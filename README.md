@@ -22,8 +22,8 @@ moved it, otherwise from release 1.2's run `full-10`.
 |---|---|---|---|
 | Sustained rate | one event per 1,062 cycles | 768 cycles per event back to back, 776 steady state by the schedule model | bench `test=workload` |
 | Fetch bound | 4 cycles or fewer from any bank | 4 cycles on every bank | `tb/tau_fetch_bound_tb.sv` |
-| Sign-off, ECO database | SIGNOFF PASS with its own configuration, frozen check included | 29 checks, frozen 7 of 7; 30 with `--release` at `4c3a8ac` | `eco-03` |
-| Sign-off, release 1.2 database | still SIGNOFF PASS | 28 checks; 29 with `--release` at `4c3a8ac` | `eco-03` |
+| Sign-off, ECO database | SIGNOFF PASS with its own configuration, frozen check included | 30 checks with `--release` at `19219b5`, frozen 7 of 7, goals 6 of 6, record 20 of 20 | `views-01` |
+| Sign-off, release 1.2 database | still SIGNOFF PASS | 28 checks in `make signoff`; 29 with `--release` at `19219b5` | `views-01` |
 | ECO size | at most 0 cells moved, 64 added, 50 removed, 124 nets rerouted | 0, 48, 22, 124 | `eco-03` |
 | Longest APB transfer, core_clk 10 ns | completes within the limit of 16 wait states | 12 wait states after another transfer, 15 for a request raised at ISSUE_LIMIT | `eco-03`, bench |
 | Placed setup at SS with scan, gates, 5% OCV, 30 ps | WNS no worse than -47 ps (trial goal) | +14.1 ps | `trial-04` |
@@ -64,7 +64,7 @@ SDC sets no `set_max_transition -clock_path`.
 | 1.1 | `e81c823` | `full-08` | SLVT clock tree, skew 119.6 to 46.1 ps and hold cells 4,703 to 1,210, at 52.4 mW |
 | 1.2 | `ca5d143` (flow of `31d9248`) | `full-10` | Clock power work (LVT leaf level, counter clock gate), die fixed at its freeze outline, 49.4 mW |
 | 1.3 | `7c1b735` | `eco-03` | Functional ECO, APB answers at every core_clk period from 941 ps to 10 ns (wait limit 16, request tag) |
-| 1.4 | (release 1.4: filled in at its release run) | `views-01` | Timing models with early and late data at SS, TT and FF in both modes, read back against the block; layout of 1.3 |
+| 1.4 | `19219b5` (release runs) | `views-01` | Timing models with early and late data at SS, TT and FF in both modes, read back against the block; layout of 1.3 |
 
 Each release's story and figures, and the RTL freeze, are in
 `doc/releases.rst`. The views of release 1.4 and how the chip uses them
@@ -139,7 +139,8 @@ in `$FLOW_HOME`. Only `signoff run` output of SIGNOFF PASS counts as signed off.
 
 Each flow stage reruns only when the digest of its inputs changes, so
 `build/` can be a link to a cache folder. A clean `make signoff` took
-3 h 9 min at 8 threads in `eco-03` (stage times in `doc/releases.rst`).
+3 h 9 min at 8 threads in `eco-03`; in `views-01`, beside other runs, its
+stages through both sets of views took 2 h 47 min (`runs/views-01.rst`).
 `make ci` takes 13 to 25 minutes at 4 to 8 threads, and 32 at 2 threads.
 
 ## Repository
