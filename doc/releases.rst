@@ -27,8 +27,9 @@ which rebuilt release 1.2's database and the ECO's, each byte for byte
 release 1.3's (``final.def`` checksums), wrote and read back both sets of
 views (138 checks each, every model figure within 0.01 ps of the block),
 signed both databases off and ran the own checks. Release 1.2's database signed off
-with SIGNOFF PASS (28 checks), and the own checks passed 7 of 7 on each
-database. The release
+with SIGNOFF PASS (28 checks) and the ECO's with SIGNOFF PASS (29 checks),
+and the own checks passed 7 of 7 on each database (on the ECO's apart from
+the make, whose last step was still running at the landing). The release
 runs at ``19219b5``, the commit that lands the figures, gave SIGNOFF PASS for release 1.2's configuration (29
 checks, the record check comparing 20 figures) and for the ECO's (30
 checks, frozen 7 of 7, goals 6 of 6, record 20 of 20).

@@ -329,16 +329,17 @@ The ECO's figures are ``eco-03``'s: setup +16.4 ps at SS, hold +9.6 ps,
 apart from the make (``scripts/own_checks.sh``, 4 threads), passed
 7 of 7.
 
-The make's own sign-off of the ECO's database (``--record``) and its own
-checks on it, the last steps of ``make signoff``, were still running when
-this record was written, at 3 h 55 min: every check of the ECO's run had
-passed up to gatesim (24 of 24) at 1,618 s, with rtl and mutants to come.
-The release run above covers the same database with the same
-configuration.
+The make's own sign-off of the ECO's database (``--record``) then gave
+``SIGNOFF PASS tau_engine_eco: 29 passed`` (rtl the last check, at
+1,918 s). The make's own checks on the ECO's database, its last step, were
+still running at the landing, 4 h 4 min after the start, and end with
+the session; the same checks, run apart from the make as above, passed.
 
 What stays open
 ---------------
 
+- The last step of ``make signoff`` (the own checks on the ECO's database)
+  did not finish before the landing; the same checks passed apart from it.
 - The abstract carries no antenna data, because ``write_abstract_lef``
   writes none and the kit has none to write. ``tau_engine_pins.tsv``
   stands in.
