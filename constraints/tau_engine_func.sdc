@@ -1,7 +1,12 @@
 # tau_engine functional mode, in ps and fF
 
 # Clocks
-create_clock -name core_clk -period 941 [get_ports core_clk]
+# core_clk's period in ps comes from the environment's CLOCK_PERIOD: the
+# flow's setting of each speed grade (flow/settings.mk, flow/grade_1125.mk)
+# or the sign-off configuration's [[mode]] vars. Every one-period bound
+# below follows it, and a session without it stops here.
+set core_period $::env(CLOCK_PERIOD)
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -97,9 +102,9 @@ if {[llength $scan_inputs] > 0} {
       lappend core_scan_inputs $pin
     }
   }
-  set_max_delay 941 -ignore_clock_latency -from $pclk_flops -to $core_scan_inputs
+  set_max_delay $core_period -ignore_clock_latency -from $pclk_flops -to $core_scan_inputs
   set_false_path -hold -from $pclk_flops -to $core_scan_inputs
-  set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to $pclk_scan_inputs
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $pclk_scan_inputs
   set_false_path -hold -from [get_clocks core_clk] -to $pclk_scan_inputs
 }
 
@@ -109,7 +114,7 @@ if {[llength $scan_inputs] > 0} {
 # a gate each, and the merge and the sorter must see those fall in the cycle
 # in which they see the reset, so one core_clk period bounds it and the 470
 # and 380 ps output budgets of the streams count inside that period.
-set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # presetn gates apb_pready in the same way, and the master samples it on
 # pclk, so one pclk period bounds it with the 5 ns output budget inside
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
@@ -122,7 +127,7 @@ set_false_path -hold -from [get_ports {core_rst_n presetn}]
 # REQ, so a bound of one core_clk period leaves the held values a full cycle
 # to settle before they are used, and keeps REQ itself short.
 set request_flops [get_cells {u_apb_if.req*}]
-set_max_delay 941 -ignore_clock_latency -from $request_flops -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $request_flops -to [get_clocks core_clk]
 # Crossing paths have no common clock edge, so no hold check applies
 set_false_path -hold -from $request_flops -to [get_clocks core_clk]
 
@@ -130,6 +135,6 @@ set_false_path -hold -from $request_flops -to [get_clocks core_clk]
 # same one-period bound holds them well inside the two pclk cycles that the
 # ACK synchronizer takes.
 set response_flops [get_cells {u_regs.ack* u_regs.ready* u_regs.response_*}]
-set_max_delay 941 -ignore_clock_latency -from $response_flops -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from $response_flops -to [get_clocks pclk]
 # Crossing paths have no common clock edge, so no hold check applies
 set_false_path -hold -from $response_flops -to [get_clocks pclk]

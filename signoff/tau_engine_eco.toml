@@ -41,6 +41,8 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/tau_engine_func.sdc"]
+# the SDC takes core_clk's period in ps from CLOCK_PERIOD (1.0625 GHz)
+vars = { CLOCK_PERIOD = "941" }
 
 [[mode]]
 name = "shift"
