@@ -4,12 +4,18 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 include flow/settings.mk
+# A speed grade's own settings (GRADE=1125: grade_1125/settings.mk)
+ifneq ($(GRADE),)
+include grade_$(GRADE)/settings.mk
+endif
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+FOOTPRINT ?=
 
 FLOW_DIR ?= build/flow
 REPORT_DIR = $(FLOW_DIR)/reports
 STAGE := scripts/stage.sh
 
-export TOP DESIGN_JSON SDC_FUNC RTL_FILES THREADS FLOW_DIR REPORT_DIR
+export TOP DESIGN_JSON SDC_FUNC RTL_FILES THREADS FLOW_DIR REPORT_DIR FOOTPRINT
 export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS MACROS RC_TCL TRACKS_TCL SLOW_LIBS FAST_LIBS VTS
 export SYNTH_LIBS SYNTH_SEQ_LIB SYNTH_ARGS DONT_USE CLOCK_PERIOD ABC_DRIVER ABC_LOAD TIEHI TIELO MIN_BUFFER
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_WIDTH MACRO_HALO TAP_CELL TAP_DISTANCE SIGNAL_LAYERS CLOCK_LAYERS
@@ -54,8 +60,8 @@ units:
 	  -- $(YOSYS) flow/units.tcl
 
 floorplan: synth units
-	@$(call digest,$(PLACE_SETTINGS)) $(STAGE) 2_floorplan $(FLOW_DIR)/2_floorplan.odb flow/floorplan.tcl $(PLACE_INPUTS) \
-	  $(FLOW_DIR)/1_synth.v $(REPORT_DIR)/1_units.tsv -- $(OPENROAD) flow/floorplan.tcl
+	@$(call digest,$(PLACE_SETTINGS)) $(STAGE) 2_floorplan $(FLOW_DIR)/2_floorplan.odb $(FLOORPLAN_SCRIPT) $(FOOTPRINT) $(PLACE_INPUTS) \
+	  $(FLOW_DIR)/1_synth.v $(REPORT_DIR)/1_units.tsv -- $(OPENROAD) $(FLOORPLAN_SCRIPT)
 
 pdn: floorplan
 	@$(call digest,$(PLACE_SETTINGS)) $(STAGE) 3_pdn $(FLOW_DIR)/3_pdn.odb flow/pdn.tcl $(PLACE_INPUTS) $(FLOW_DIR)/2_floorplan.odb \
@@ -229,3 +235,38 @@ eco-views: eco-gds
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Release 1.5: the 1.125 GHz speed grade. Release 1.3's function (the RTL
+# and bench with eco/'s patches, and the bench's pacing at 1,125 cycles an
+# event from grade_1125/tb.patch) implemented from synthesis in its own
+# folder at its own pinned thread count, on release 1.2's footprint
+# (flow/footprint_1_2.tsv). Every stage is release 1.2's, with
+# grade_1125/settings.mk's settings.
+GRADE_DIR ?= build/g1125
+GRADE_THREADS := 7
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1125 FLOW_DIR=$(GRADE_DIR) THREADS=$(GRADE_THREADS) \
+  DESIGN_JSON=grade_1125/design.json
+
+.PHONY: grade-src grade-synth grade-place grade-cts grade-global-route grade-route grade-eco grade-gds grade-views grade-images
+grade-src:
+	@FLOW_DIR=$(GRADE_DIR) REPORT_DIR=$(GRADE_DIR)/reports STAGE_SETTINGS= $(STAGE) 30_grade_src $(GRADE_DIR)/src/patched.txt \
+	  scripts/grade_src.sh scripts/eco_src.sh grade_1125/tb.patch $(ECO_SRC_INPUTS) -- bash scripts/grade_src.sh $(GRADE_DIR)/src grade_1125/tb.patch
+
+grade-synth: grade-src
+	@$(GRADE_MAKE) synth
+grade-place: grade-src
+	@$(GRADE_MAKE) place
+grade-cts: grade-src
+	@$(GRADE_MAKE) cts
+grade-global-route: grade-src
+	@$(GRADE_MAKE) global_route
+grade-route: grade-src
+	@$(GRADE_MAKE) finish
+grade-eco: grade-src
+	@$(GRADE_MAKE) eco
+grade-gds: grade-src
+	@$(GRADE_MAKE) gds
+grade-views: grade-src
+	@$(GRADE_MAKE) views
+grade-images: grade-src
+	@$(GRADE_MAKE) images

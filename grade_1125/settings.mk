@@ -1,0 +1,13 @@
+# The 1.125 GHz speed grade (doc/plan.rst, Release 1.5): release 1.3's
+# function, implemented from synthesis against an 888 ps core_clk on
+# release 1.2's footprint. Read by the Makefile after flow/settings.mk when
+# GRADE=1125; every setting not named here is release 1.2's.
+
+# 1.125 GHz rounded down to the picosecond: synthesis's target and the
+# functional SDC's period and one-period bounds
+CLOCK_PERIOD := 888
+
+# The die, the 18 macros and every pin, placed and fixed, from release 1.2's
+# layout (scripts/footprint.tcl); place_pins is never called
+FLOORPLAN_SCRIPT := flow/floorplan_fixed.tcl
+FOOTPRINT := flow/footprint_1_2.tsv
