@@ -10,12 +10,14 @@ include grade_$(GRADE)/settings.mk
 endif
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 FOOTPRINT ?=
+# The bench whose workload gives the power report's activity
+BENCH ?= tb/tau_engine_tb.sv
 
 FLOW_DIR ?= build/flow
 REPORT_DIR = $(FLOW_DIR)/reports
 STAGE := scripts/stage.sh
 
-export TOP DESIGN_JSON SDC_FUNC RTL_FILES THREADS FLOW_DIR REPORT_DIR FOOTPRINT
+export TOP DESIGN_JSON SDC_FUNC RTL_FILES THREADS FLOW_DIR REPORT_DIR FOOTPRINT BENCH
 export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS MACROS RC_TCL TRACKS_TCL SLOW_LIBS FAST_LIBS VTS
 export SYNTH_LIBS SYNTH_SEQ_LIB SYNTH_ARGS DONT_USE CLOCK_PERIOD ABC_DRIVER ABC_LOAD TIEHI TIELO MIN_BUFFER
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_WIDTH MACRO_HALO TAP_CELL TAP_DISTANCE SIGNAL_LAYERS CLOCK_LAYERS
@@ -138,21 +140,56 @@ views-only:
 	@$(call digest,$(ROUTE_SETTINGS)) $(STAGE) 16_views $(FLOW_DIR)/views/views.rpt flow/views.sh flow/views.tcl flow/timing_model.tcl \
 	  scripts/check_views.sh scripts/check_views_common.tcl scripts/check_views_macro.tcl scripts/check_views_model.tcl scripts/check_views_netlist.tcl scripts/check_views_gds.py \
 	  scripts/pin_antenna.tcl scripts/power_report.sh scripts/power_report.tcl scripts/power_design.tcl $(ROUTE_INPUTS) $(TYPICAL_LIBS) $(DESIGN_JSON) $(RTL_FILES) \
-	  tb/tau_engine_tb.sv tb/models/fakeram_32x46.sv tb/models/fakeram_256x128.sv $(wildcard tests/cases/*.hex) \
+	  $(BENCH) tb/models/fakeram_32x46.sv tb/models/fakeram_256x128.sv $(wildcard tests/cases/*.hex) \
 	  $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds -- bash flow/views.sh
 
-# Everything from a clean checkout to GDS, then the sign-off run and the
-# project's own checks: release 1.2's database against its configuration,
-# then release 1.3's ECO on it against the ECO's configuration. Every part
-# always runs; any one failing fails the target.
-signoff: gds views eco-views
-	@status=0; \
-	signoff run signoff/tau_engine.toml -D flow=$(FLOW_DIR) --record -j $(THREADS) || status=1; \
-	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) bash scripts/own_checks.sh || status=1; \
-	signoff run signoff/tau_engine_eco.toml -D flow=$(ECO_DIR) -D start=$(FLOW_DIR) --record -j $(THREADS) || status=1; \
-	FLOW_DIR=$(ECO_DIR) OUT_DIR=build/own_checks_eco RTL_ROOT=$(ECO_DIR)/src SCAN_ODB=$(FLOW_DIR)/4_scan_swap.odb \
-	  THREADS=$(THREADS) bash scripts/own_checks.sh || status=1; \
+# Everything from a clean checkout to GDS for the three configurations,
+# each signed off and given the project's own checks: release 1.2's
+# database, release 1.3's ECO on it, and the 1.125 GHz grade. Each sign-off
+# run and each set of own checks is a target of its own that starts once its
+# database has its views, so release 1.2's build (THREADS) and the grade's
+# (GRADE_THREADS) run side by side and the ECO follows release 1.2's
+# database. Every part always runs; any one failing fails the target, and
+# each part's verdict is in build/signoff/PART.status.
+SIGNOFF_THREADS ?= 4
+SIGNOFF_PARTS := signoff-1.2 own-1.2 signoff-eco own-eco signoff-1125 own-1125
+signoff:
+	@mkdir -p build/signoff
+	@start=$$SECONDS; status=0; \
+	$(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_PARTS) || status=1; \
+	for part in $(SIGNOFF_PARTS); do \
+	  printf '%-14s %s\n' $$part "$$(cat build/signoff/$$part.status 2>/dev/null || echo 'not run')"; \
+	done; \
+	echo "make signoff: $$((SECONDS - start)) s"; \
 	exit $$status
+
+# One part: its command, its log and its verdict
+part_run = @mkdir -p build/signoff; rm -f build/signoff/$@.status; start=$$SECONDS; \
+	if $(1) > build/signoff/$@.log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
+	echo "$$verdict in $$((SECONDS - start)) s, log build/signoff/$@.log" | tee build/signoff/$@.status; \
+	[ $$verdict = pass ]
+
+.PHONY: signoff $(SIGNOFF_PARTS)
+signoff-1.2: views
+	$(call part_run,signoff run signoff/tau_engine.toml -D flow=$(FLOW_DIR) --record -j $(SIGNOFF_THREADS))
+
+own-1.2: views
+	$(call part_run,env FLOW_DIR=$(FLOW_DIR) THREADS=$(SIGNOFF_THREADS) bash scripts/own_checks.sh)
+
+signoff-eco: eco-views
+	$(call part_run,signoff run signoff/tau_engine_eco.toml -D flow=$(ECO_DIR) -D start=$(FLOW_DIR) --record -j $(SIGNOFF_THREADS))
+
+own-eco: eco-views
+	$(call part_run,env FLOW_DIR=$(ECO_DIR) OUT_DIR=build/own_checks_eco RTL_ROOT=$(ECO_DIR)/src SCAN_ODB=$(FLOW_DIR)/4_scan_swap.odb \
+	  THREADS=$(SIGNOFF_THREADS) bash scripts/own_checks.sh)
+
+# The grade's frozen table reads release 1.2's global placement
+signoff-1125: grade-views global_place
+	$(call part_run,signoff run signoff/tau_engine_1125.toml -D flow=$(GRADE_DIR) -D start=$(FLOW_DIR) --record -j $(SIGNOFF_THREADS))
+
+# The grade's abstract is compared with release 1.2's
+own-1125: grade-views global_place views
+	$(call part_run,$(GRADE_MAKE) grade-own-checks)
 
 # A flow script or command on the current checkpoints, without the stage bookkeeping
 flow-script:
@@ -247,26 +284,23 @@ GRADE_THREADS := 7
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1125 FLOW_DIR=$(GRADE_DIR) THREADS=$(GRADE_THREADS) \
   DESIGN_JSON=grade_1125/design.json
 
-.PHONY: grade-src grade-synth grade-place grade-cts grade-global-route grade-route grade-eco grade-gds grade-views grade-images
+.PHONY: grade-src grade-own-checks
 grade-src:
 	@FLOW_DIR=$(GRADE_DIR) REPORT_DIR=$(GRADE_DIR)/reports STAGE_SETTINGS= $(STAGE) 30_grade_src $(GRADE_DIR)/src/patched.txt \
 	  scripts/grade_src.sh scripts/eco_src.sh grade_1125/tb.patch $(ECO_SRC_INPUTS) -- bash scripts/grade_src.sh $(GRADE_DIR)/src grade_1125/tb.patch
 
-grade-synth: grade-src
-	@$(GRADE_MAKE) synth
-grade-place: grade-src
-	@$(GRADE_MAKE) place
-grade-cts: grade-src
-	@$(GRADE_MAKE) cts
-grade-global-route: grade-src
-	@$(GRADE_MAKE) global_route
-grade-route: grade-src
-	@$(GRADE_MAKE) finish
-grade-eco: grade-src
-	@$(GRADE_MAKE) eco
-grade-gds: grade-src
-	@$(GRADE_MAKE) gds
-grade-views: grade-src
-	@$(GRADE_MAKE) views
-grade-images: grade-src
-	@$(GRADE_MAKE) images
+# Any stage of the grade: make grade-place, grade-global_route, grade-views
+grade-%: grade-src
+	@$(GRADE_MAKE) $*
+
+# The footprint and abstract comparisons, each seen to stop on edited copies
+.PHONY: grade-faults
+grade-faults: grade-views views
+	@ODB=$(FLOW_DIR)/final.odb FOOTPRINT=flow/footprint_1_2.tsv BUILD_DIR=$(GRADE_DIR)/faults/footprint \
+	  bash scripts/tests/footprint_faults.sh
+	@LEF_A=$(FLOW_DIR)/views/tau_engine.lef LEF_B=$(GRADE_DIR)/views/tau_engine.lef BUILD_DIR=$(GRADE_DIR)/faults/lef \
+	  bash scripts/tests/compare_lef_faults.sh
+
+# The grade's own checks, run inside GRADE_MAKE so that they see its settings
+grade-own-checks:
+	env OUT_DIR=build/own_checks_1125 RTL_ROOT=$(GRADE_DIR)/src THREADS=$(SIGNOFF_THREADS) bash scripts/own_checks.sh

@@ -11,3 +11,7 @@ CLOCK_PERIOD := 888
 # layout (scripts/footprint.tcl); place_pins is never called
 FLOORPLAN_SCRIPT := flow/floorplan_fixed.tcl
 FOOTPRINT := flow/footprint_1_2.tsv
+
+# The power report's workload runs on the grade's bench, paced at 1,125
+# cycles an event
+BENCH := build/g1125/src/tb/tau_engine_tb.sv

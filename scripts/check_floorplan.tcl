@@ -1,5 +1,5 @@
 # Floorplan and scan targets, held against a placed database and the flow's settings
-#   ODB=build/flow/6_scan_stitch.odb openroad -no_init -exit scripts/check_floorplan.tcl
+#   ODB=build/flow/6_scan_stitch.odb [FOOTPRINT=flow/footprint_1_2.tsv] openroad -no_init -exit scripts/check_floorplan.tcl
 
 # Targets
 set target_utilization 54.0
@@ -493,6 +493,181 @@ proc check_scan {block} {
     "$first_stages synchronizer first stages, [llength $bad_ends] at a chain end[first_few $bad_ends]"
 }
 
+# Release 1.2's footprint, which a speed grade keeps to the database unit
+proc read_footprint {path} {
+  if {![file exists $path]} {
+    error "no footprint file $path"
+  }
+  set fields_of {dbu 3 die 6 core 6 macro 7 pin 8 supply 8}
+  set footprint [dict create macro {}]
+  set shapes(pin) {}
+  set shapes(supply) {}
+  set file [open $path]
+  set number 0
+  while {[gets $file line] >= 0} {
+    incr number
+    if {$line eq "" || [string match #* $line]} continue
+    set fields [split $line \t]
+    set kind [lindex $fields 0]
+    if {![dict exists $fields_of $kind] || [llength $fields] != [dict get $fields_of $kind]} {
+      close $file
+      error "$path line $number is not a footprint line: $line"
+    }
+    switch $kind {
+      dbu - die - core {
+        set values [lrange $fields 2 end]
+      }
+      macro {
+        set values [lrange $fields 3 4]
+      }
+      default {
+        set values [lrange $fields 3 6]
+      }
+    }
+    foreach value $values {
+      if {![string is integer -strict $value]} {
+        close $file
+        error "$path line $number has '$value' where a database unit count belongs"
+      }
+    }
+    switch $kind {
+      dbu - die - core {
+        if {[dict exists $footprint $kind]} {
+          close $file
+          error "$path has a second $kind line at line $number"
+        }
+        dict set footprint $kind $values
+      }
+      macro {
+        lassign $fields - name master x y orientation
+        if {[dict exists $footprint macro $name]} {
+          close $file
+          error "$path lists macro $name twice"
+        }
+        dict set footprint macro $name [list $master $x $y $orientation]
+      }
+      default {
+        lassign $fields - name layer
+        dict lappend shapes($kind) $name [list $layer {*}$values]
+      }
+    }
+  }
+  close $file
+  dict set footprint pin $shapes(pin)
+  dict set footprint supply $shapes(supply)
+  foreach kind {dbu die core} {
+    if {![dict exists $footprint $kind]} {
+      error "$path has no $kind line"
+    }
+  }
+  return $footprint
+}
+
+# Each port's shapes, as LAYER X1 Y1 X2 Y2, for the signal or the supply ports
+proc port_shapes {block supply} {
+  set shapes [dict create]
+  foreach bterm [$block getBTerms] {
+    if {([$bterm getSigType] in {POWER GROUND}) != $supply} continue
+    set name [$bterm getName]
+    dict set shapes $name {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict lappend shapes $name [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# The shapes of a list that the other list lacks, counting repeats
+proc unmatched {shapes others} {
+  set left {}
+  foreach shape $shapes {
+    set index [lsearch -exact $others $shape]
+    if {$index < 0} {
+      lappend left $shape
+    } else {
+      set others [lreplace $others $index $index]
+    }
+  }
+  return $left
+}
+
+proc compare_shapes {name planned made} {
+  set differences {}
+  foreach port [lsort [dict keys $planned]] {
+    if {![dict exists $made $port]} {
+      lappend differences "$port not in the database"
+      continue
+    }
+    set expected [dict get $planned $port]
+    set found [dict get $made $port]
+    set parts {}
+    set extra [unmatched $found $expected]
+    if {[llength $extra] > 0} {
+      lappend parts "[join $extra { and }] only in the database"
+    }
+    set missing [unmatched $expected $found]
+    if {[llength $missing] > 0} {
+      lappend parts "[join $missing { and }] only in the footprint"
+    }
+    if {[llength $parts] > 0} {
+      lappend differences "$port [join $parts {, }]"
+    }
+  }
+  foreach port [lsort [dict keys $made]] {
+    if {![dict exists $planned $port]} {
+      lappend differences "$port not in the footprint"
+    }
+  }
+  report [expr {[llength $differences] == 0}] "footprint $name" \
+    "[llength $differences] of [dict size $planned] ports differ from the footprint[first_few $differences]"
+}
+
+proc check_footprint {block path} {
+  set footprint [read_footprint $path]
+
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set differences {}
+  if {[dict get $footprint dbu] != $dbu} {
+    lappend differences "$dbu units a micron, the footprint [dict get $footprint dbu]"
+  }
+  foreach {kind box} [list die [$block getDieArea] core [$block getCoreArea]] {
+    set made [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$made ne [dict get $footprint $kind]} {
+      lappend differences "$kind ($made), the footprint ([dict get $footprint $kind])"
+    }
+  }
+  report [expr {[llength $differences] == 0}] "footprint outline" \
+    "die ([dict get $footprint die]) and core ([dict get $footprint core]) from $path[first_few $differences]"
+
+  set planned [dict get $footprint macro]
+  set differences {}
+  set seen [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    dict set seen $name 1
+    lassign [$inst getOrigin] x y
+    set made [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+    if {![dict exists $planned $name]} {
+      lappend differences "$name not in the footprint"
+    } elseif {$made ne [dict get $planned $name]} {
+      lappend differences "$name $made in the database, [dict get $planned $name] in the footprint"
+    }
+  }
+  foreach name [lsort [dict keys $planned]] {
+    if {![dict exists $seen $name]} {
+      lappend differences "$name not in the database"
+    }
+  }
+  report [expr {[llength $differences] == 0}] "footprint macros" \
+    "[llength $differences] of [dict size $planned] macros differ in master, origin or orientation[first_few $differences]"
+
+  compare_shapes pins [dict get $footprint pin] [port_shapes $block 0]
+  compare_shapes "supply pins" [dict get $footprint supply] [port_shapes $block 1]
+}
+
 # Register names keep the RTL's, so tau_sync's first stage is stage1
 proc is_first_stage {inst} {
   set leaf [lindex [split [$inst getName] ./] end]
@@ -538,6 +713,9 @@ if {[catch {
   check_pins $block
   check_wiring $block
   check_scan $block
+  if {[info exists ::env(FOOTPRINT)] && $::env(FOOTPRINT) ne ""} {
+    check_footprint $block $::env(FOOTPRINT)
+  }
 } message]} {
   puts "FAIL check_floorplan: $message"
   exit 1

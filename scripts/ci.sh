@@ -66,6 +66,11 @@ begin function signoff run signoff/tau_engine.toml --only lock,design,bench,muta
 # The macro-idle bench on every run and its planted faults, beside the flow
 begin macro_idle env BUILD_DIR="$out/bench_faults" THREADS=2 bash scripts/tests/bench_faults.sh
 
+# The 1.125 GHz grade's flow through global placement and scan stitching,
+# at its own pinned thread count, beside the released flow's
+grade_dir=${GRADE_DIR:-build/g1125}
+begin grade_flow make -j2 grade-scan_stitch GRADE_DIR="$grade_dir"
+
 # Flow through global placement and scan stitching. Synthesis and the unit
 # areas are independent, so make runs them side by side.
 step flow make -j2 scan_stitch FLOW_DIR="$flow_dir" THREADS="$threads"
@@ -76,6 +81,8 @@ step flow make -j2 scan_stitch FLOW_DIR="$flow_dir" THREADS="$threads"
 placed=$flow_dir/6_scan_stitch.odb
 step early signoff run signoff/tau_engine.toml --early "$placed" --out "$out/signoff_early" -j "$threads"
 step floorplan env ODB="$placed" openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+step footprint_faults env ODB="$placed" FOOTPRINT=flow/footprint_1_2.tsv BUILD_DIR="$out/footprint_faults" THREADS=2 \
+  bash scripts/tests/footprint_faults.sh
 
 # Own checks on the RTL
 step reset_x env BUILD_DIR="$out/reset_x" bash scripts/reset_x_check.sh
@@ -88,6 +95,15 @@ step eco_src make eco-src ECO_DIR="$eco_dir"
 step eco_function signoff run signoff/tau_engine_eco.toml --only lock,design,bench --out "$out/signoff_eco_function" -j "$threads"
 step eco_reset_x env RTL_ROOT="$eco_dir/src" BUILD_DIR="$out/eco_reset_x" bash scripts/reset_x_check.sh
 step fetch_bound env BUILD_DIR="$out/fetch_bound" THREADS="$threads" bash scripts/tests/fetch_bound_faults.sh
+
+# The grade: its configuration's lock and design, then constraints, taps,
+# floorplan and pins on its stitched global placement, held to release
+# 1.2's footprint
+step grade_function signoff run signoff/tau_engine_1125.toml --only lock,design --out "$out/signoff_grade_function" -j "$threads"
+finish grade_flow
+grade_placed=$grade_dir/6_scan_stitch.odb
+step grade_early signoff run signoff/tau_engine_1125.toml --early "$grade_placed" --out "$out/signoff_grade_early" -j "$threads"
+step grade_floorplan env ODB="$grade_placed" FOOTPRINT=flow/footprint_1_2.tsv openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 finish function
 finish macro_idle

@@ -51,8 +51,16 @@ set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
 set ends {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max [lindex [lsort -real $thresholds] end]] {
+  set path_cells {}
+  foreach pin [[$path_end path] pins] {
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    if {$slash > 0} {
+      lappend path_cells [string range $name 0 [expr {$slash - 1}]]
+    }
+  }
   lappend ends [list [expr {[$path_end slack] * 1e12}] [get_full_name [$path_end pin]] \
-    [get_full_name [[[$path_end path] start_path] pin]]]
+    [get_full_name [[[$path_end path] start_path] pin]] [lsort -unique $path_cells]]
 }
 if {[llength $ends] == 0 && $worst < [lindex [lsort -real $thresholds] end]} {
   puts "MEASURE FAIL: worst slack $worst ps but no path end found"
@@ -95,11 +103,15 @@ set cells_tsv [open $out/cells.tsv w]
 puts $cells_tsv "slack_ps\tcell\tmaster\tunit\tarea_um2"
 foreach threshold $thresholds {
   set by_unit [dict create]
+  set path_cells [dict create]
   foreach entry $ends {
-    lassign $entry slack end start
+    lassign $entry slack end start cells
     if {$slack >= $threshold} continue
     set unit [unit_of $end]
     dict incr by_unit $unit
+    foreach cell $cells {
+      dict set path_cells $unit $cell 1
+    }
     if {![dict exists $by_unit worst,$unit] || $slack < [dict get $by_unit worst,$unit]} {
       dict set by_unit worst,$unit $slack
     }
@@ -128,7 +140,10 @@ foreach threshold $thresholds {
     [lmap key [dict keys $cone cells,*] { string range $key 6 end }]]]
   puts $summary ""
   puts $summary [format "slack under %+.0f ps at %s ps" $threshold $::env(CLOCK_PERIOD)]
-  puts $summary [format "  %-16s %9s %10s %10s %11s %6s %6s" unit endpoints worst_ps cone_cells cone_um2 slvt flops]
+  puts $summary "  endpoints by their unit; worst-path cells (the cells of each failing endpoint's worst path, by"
+  puts $summary "  the endpoint's unit); cone cells (every cell whose output has slack under the threshold, by the"
+  puts $summary "  unit in its name, where flat synthesis leaves its gates under top)"
+  puts $summary [format "  %-16s %9s %10s %11s %10s %11s %6s %6s" unit endpoints worst_ps path_cells cone_cells cone_um2 slvt flops]
   set totals {0 0 0.0 0 0}
   foreach unit $units {
     set count [expr {[dict exists $by_unit $unit] ? [dict get $by_unit $unit] : 0}]
@@ -137,13 +152,19 @@ foreach threshold $thresholds {
     set area [expr {[dict exists $cone area,$unit] ? [dict get $cone area,$unit] : 0.0}]
     set slvt [expr {[dict exists $cone slvt,$unit] ? [dict get $cone slvt,$unit] : 0}]
     set flops [expr {[dict exists $cone flops,$unit] ? [dict get $cone flops,$unit] : 0}]
-    puts $summary [format "  %-16s %9d %10s %10d %11.2f %6d %6d" $unit $count $unit_worst $cells $area $slvt $flops]
+    set on_paths [expr {[dict exists $path_cells $unit] ? [dict size [dict get $path_cells $unit]] : 0}]
+    puts $summary [format "  %-16s %9d %10s %11d %10d %11.2f %6d %6d" $unit $count $unit_worst $on_paths $cells $area $slvt $flops]
     lassign $totals t_count t_cells t_area t_slvt t_flops
     set totals [list [expr {$t_count + $count}] [expr {$t_cells + $cells}] [expr {$t_area + $area}] \
       [expr {$t_slvt + $slvt}] [expr {$t_flops + $flops}]]
   }
   lassign $totals t_count t_cells t_area t_slvt t_flops
-  puts $summary [format "  %-16s %9d %10s %10d %11.2f %6d %6d" total $t_count [format %.1f $worst] $t_cells $t_area $t_slvt $t_flops]
+  set all_path_cells [dict create]
+  dict for {unit cells} $path_cells {
+    set all_path_cells [dict merge $all_path_cells $cells]
+  }
+  puts $summary [format "  %-16s %9d %10s %11d %10d %11.2f %6d %6d" total $t_count [format %.1f $worst] \
+    [dict size $all_path_cells] $t_cells $t_area $t_slvt $t_flops]
 }
 close $cells_tsv
 

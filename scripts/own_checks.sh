@@ -3,6 +3,9 @@
 # For release 1.3's ECO: FLOW_DIR=build/eco, RTL_ROOT=build/eco/src (the
 # patched RTL for the four-state reset run) and SCAN_ODB=build/flow/4_scan_swap.odb
 # (the ECO starts from release 1.2's layout, which has the outline's start).
+# For the 1.125 GHz grade: FLOW_DIR=build/g1125, RTL_ROOT=build/g1125/src and
+# BENCH=build/g1125/src/tb/tau_engine_tb.sv, with make's CLOCK_PERIOD and
+# FOOTPRINT in the environment for the bench runs and the floorplan check.
 set -uo pipefail
 
 threads=${THREADS:-8}
@@ -27,6 +30,14 @@ check() {
   fi
 }
 
+# The footprint file against one written afresh from release 1.2's database
+compare_footprint() {
+  FOOTPRINT_ODB="${FOOTPRINT_ODB:-build/flow/5_global_place.odb}" FOOTPRINT_OUT="$out/footprint.tsv" \
+    $openroad_run scripts/footprint.tcl || return 1
+  diff <(grep -v '^#' "$FOOTPRINT") <(grep -v '^#' "$out/footprint.tsv") || return 1
+  echo "FOOTPRINT PASS: $FOOTPRINT is what ${FOOTPRINT_ODB:-build/flow/5_global_place.odb} holds"
+}
+
 final=$flow_dir/final.odb
 openroad_run="openroad -no_init -no_splash -exit -threads $threads"
 
@@ -37,9 +48,15 @@ check fetch_bound env BUILD_DIR="$out/fetch_bound" THREADS="$threads" bash scrip
 check slvt_share env ODB="$final" $openroad_run scripts/slvt_share.tcl
 check outline env ODB="$final" SCAN_ODB="${SCAN_ODB:-$flow_dir/4_scan_swap.odb}" $openroad_run scripts/check_outline.tcl
 check floorplan env ODB="$final" $openroad_run scripts/check_floorplan.tcl
+# A grade on release 1.2's footprint: the committed footprint is still what
+# release 1.2's database holds, and the abstract differs only in obstructions
+if [ -n "${FOOTPRINT:-}" ]; then
+  check footprint_source compare_footprint
+  check abstract python3 scripts/compare_lef.py "${FOOTPRINT_LEF:-build/flow/views/tau_engine.lef}" "$flow_dir/views/tau_engine.lef"
+fi
 # The gate-level bench that make views built is reused; it is rebuilt only when its sources differ
 check idle_ratio env ODB="$final" SPEF="$flow_dir/final.spef" BUILD_DIR="$flow_dir/views/power" THREADS="$threads" \
-  bash scripts/power_report.sh
+  BENCH="${BENCH:-tb/tau_engine_tb.sv}" bash scripts/power_report.sh
 
 echo
 echo "$((count - ${#failures[@]})) passed, ${#failures[@]} failed${failures:+: ${failures[*]}}"

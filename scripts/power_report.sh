@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Idle and full-load power of tau_engine from a gate-level run of the workload
-#   ODB=build/flow/final.odb [SPEF=...] scripts/power_report.sh
+#   CLOCK_PERIOD=941 ODB=build/flow/final.odb [SPEF=...] [BENCH=tb/tau_engine_tb.sv] scripts/power_report.sh
 set -uo pipefail
 
 odb=${ODB:-build/flow/final.odb}
@@ -8,7 +8,7 @@ spef=${SPEF:-}
 build=${BUILD_DIR:-build/power}
 threads=${THREADS:-4}
 kit=${FLOW_HOME:-}/platforms/asap7
-plusargs=(+verilator+seed+1 +test=workload +period_ns=0.941)
+bench=${BENCH:-tb/tau_engine_tb.sv}
 scope=tau_engine_tb/dut/gates
 
 fail() {
@@ -24,6 +24,22 @@ done
 [ -z "$spef" ] || [ -f "$spef" ] || fail "no parasitics file $spef"
 [ -d "$kit/lib/NLDM" ] || fail "no ASAP7 platform under FLOW_HOME ($kit)"
 [[ $threads =~ ^[1-9][0-9]*$ ]] || fail "THREADS must be a positive count, not $threads"
+[ -f "$bench" ] || fail "no bench $bench"
+
+# core_clk period, in ps from make and in ns for the bench
+[[ ${CLOCK_PERIOD:-} =~ ^[1-9][0-9]*$ ]] || fail "CLOCK_PERIOD must be core_clk's period in ps, not '${CLOCK_PERIOD:-}'"
+period_ns=$(printf '%d.%03d' $((CLOCK_PERIOD / 1000)) $((CLOCK_PERIOD % 1000)))
+plusargs=(+verilator+seed+1 +test=workload +period_ns=$period_ns)
+
+# The bench paces the full-load window by its own EVENT_PERIOD, whatever the
+# period. A bench written for another speed grade is refused, since its
+# events would not come every 990 to 1,000 ns.
+event_period=$(sed -n 's/^ *localparam int EVENT_PERIOD = \([0-9]*\);$/\1/p' "$bench")
+[[ $event_period =~ ^[1-9][0-9]*$ ]] || fail "no single EVENT_PERIOD in $bench"
+event_ps=$((event_period * CLOCK_PERIOD))
+[ $event_ps -ge 990000 ] && [ $event_ps -le 1000000 ] \
+  || fail "$bench paces an event every $event_period cycles, $((event_ps / 1000)) ns at $CLOCK_PERIOD ps, not every 1,000 ns"
+
 mkdir -p "$build/netlist" "$build/sim" "$build/activity"
 start=$SECONDS
 
@@ -198,7 +214,7 @@ cat "$build/netlist/models.log"
 
 # Gate-level bench, rebuilt only when its sources change
 sources=(tb/models/fakeram_32x46.sv tb/models/fakeram_256x128.sv "$build/netlist/cells.v" "$build/netlist/gates.v"
-  "$build/netlist/top.sv" tb/tau_engine_tb.sv)
+  "$build/netlist/top.sv" "$bench")
 digest=$(cat "${sources[@]}" | sha256sum | cut -d' ' -f1)
 if [ ! -x "$build/sim/obj/sim" ] || [ "$(cat "$build/sim/sources.sha" 2> /dev/null)" != "$digest" ]; then
   rm -rf "$build/sim/obj" "$build/sim/sources.sha"

@@ -9,6 +9,11 @@ if ! command -v verilator > /dev/null; then
   echo "FAIL fetch_bound faults: verilator is not on PATH"
   exit 1
 fi
+if ! [[ ${CLOCK_PERIOD:-} =~ ^[1-9][0-9]*$ ]]; then
+  echo "FAIL fetch_bound faults: CLOCK_PERIOD must be core_clk's period in ps, not '${CLOCK_PERIOD:-}'"
+  exit 1
+fi
+period_ns=$(printf '%d.%03d' $((CLOCK_PERIOD / 1000)) $((CLOCK_PERIOD % 1000)))
 rm -rf "$build"
 mkdir -p "$build"
 
@@ -25,7 +30,7 @@ run_bench() {
     tail -20 "$dir/build.log"
     return 2
   fi
-  timeout 60 "$dir/obj/sim" +period_ns=0.941 > "$dir/bench.log" 2>&1
+  timeout 60 "$dir/obj/sim" +period_ns=$period_ns > "$dir/bench.log" 2>&1
   local last
   last=$(grep -v '^- ' "$dir/bench.log" | tail -1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$dir/bench.log"; then
