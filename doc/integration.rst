@@ -15,6 +15,58 @@ with an empty build folder through GDS and sign-off (see Known limits),
 unless a table names another run. The
 floorplan and pins are the same in every run since ``full-02``.
 
+Speed grades
+------------
+
+The block comes in two speed grades with one footprint. Release 1.3 (and
+its views of release 1.4) runs core_clk at 941 ps (1.0625 GHz). Release
+1.5 adds a grade at 888 ps (1.125 GHz) with release 1.3's function,
+implemented from synthesis in its own build folder (``build/g1125``). The
+two have the same die, the same pins by name, layer, shape and position,
+the same 18 macros at the same origins and orientations, and the same power
+grid, so either drops into the same chip floorplan. Only the standard
+cells, the clock tree and the routing differ, and so the two abstracts
+differ only in their obstructions (``scripts/compare_lef.py``, run by the
+grade's own checks). The grade's views have the same names and are written
+to ``build/g1125/views`` by ``make grade-views``.
+
+Every budget outside the block is the same in ps at both grades, so the
+inside figures of the core_clk ports shrink by the 53 ps of period. The
+resets' one-period bounds follow the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside (ps)
+     - Inside at 941 ps
+     - Inside at 888 ps
+   * - cand_tdata, cand_tvalid, cand_tlast, cand_tready
+     - 470
+     - 441
+     - 388
+   * - tau_tdata, tau_tvalid, tau_tlast, tau_tready
+     - 380
+     - 531
+     - 478
+   * - core_rst_n to cand_tready
+     - one period in all
+     - 471
+     - 418
+   * - core_rst_n to tau_tvalid
+     - one period in all
+     - 561
+     - 508
+   * - scan_in, scan_out (func)
+     - 100
+     - 811
+     - 758
+
+The chip must time each grade with its own views and bound the reset paths
+by its own period, for example ``set_max_delay 888 -ignore_clock_latency
+-from [get_ports core_rst_n] -to [get_clocks core_clk]`` for the 1.125 GHz
+grade.
+
 Abstract and pins
 -----------------
 

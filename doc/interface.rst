@@ -20,7 +20,8 @@ Ports
      - in
      - 1
      -
-     - core clock, 941 ps in functional mode, 10 ns in shift
+     - core clock, 941 ps in functional mode (888 ps in the 1.125 GHz
+       grade), 10 ns in shift
    * - core_rst_n
      - in
      - 1
@@ -396,8 +397,8 @@ tag equals its request's. An answer to an earlier request, which the core
 may give late when its clock stopped or its period lies beyond 10 ns,
 therefore never completes a later transfer.
 
-The interface answers at every core_clk period from 941 ps to 10 ns with
-pclk at 10 ns, at any phase between the two clocks. The counts below are
+The interface answers at every core_clk period from 888 ps (the 1.125 GHz
+grade) to 10 ns with pclk at 10 ns, at any phase between the two clocks. The counts below are
 derived from the RTL's own cycles. A two-flop synchronizer passes a change
 to its second flop at the second edge of its clock after the first edge
 that captures it, and that first edge is at most one period of the
@@ -420,13 +421,15 @@ the next edge. So, with C the core_clk period and P the pclk period:
 
 A wait state is an access-phase cycle with apb_pready low. The worst counts
 take every first capture at its latest, one full period after the change,
-and are:
+and are given below. The core's share of each count is at most 5C (4.7 ns
+at 941 ps, 4.4 ns at 888 ps), under one pclk period at both grades, so the
+counts of the first column hold for both.
 
 .. list-table::
    :header-rows: 1
 
    * - Transfer
-     - Wait states, core_clk 941 ps
+     - Wait states, core_clk 888 or 941 ps
      - Wait states, core_clk 10 ns
    * - register access, setup phase after at least one idle cycle (at
        10 ns: after at least four, once the previous ACK has fallen)
@@ -480,7 +483,8 @@ including those in which the interface is still held by its reset
 synchronizer.
 
 After core_rst_n is released, the first request can be raised at most
-3C + 3P later, 60 ns with core_clk at 10 ns and 33 ns at 941 ps. After
+3C + 3P later, 60 ns with core_clk at 10 ns, 33 ns at 941 ps and 32.7 ns
+at 888 ps. After
 presetn is released the interface leaves its reset within 3 pclk cycles.
 A transfer made while the core is in reset, or with core_clk stopped,
 ends with PSLVERR after 16 wait states.

@@ -1609,6 +1609,131 @@ and constituent fetch). Flops are LVT, and the clock tree's buffers and
 gates SLVT (see Clock tree). SLVT is used otherwise only on paths that need
 it, and is at most 32% of the cells.
 
+Speed grade at 1.125 GHz
+------------------------
+
+Release 1.5 adds a second speed grade for a chip whose correlator core runs
+at 1.125 GHz. core_clk is 888 ps, 1.125 GHz rounded down to the picosecond
+as 941 ps is for 1.0625 GHz. Everything else in this specification stands:
+the corners, OCV and uncertainty, both modes, scan shift at 100 MHz, the
+port budgets in ps, the SLVT, idle-power, drop and chain limits. Events
+still arrive once per 1,000 ns, which is 1,125 cycles at 888 ps, and the
+same RTL takes 768 cycles per event back to back.
+
+The grade has release 1.3's function (the RTL with the ECO's patch) and is
+implemented from synthesis in its own build folder, with its own sign-off
+configuration. It is a drop-in for release 1.2: the same die (201.69 by
+134.46 um), the same pins by name, layer, shape and position, the same 18
+macros at the same origins and orientations, and the same power grid. The
+released floorplan derives the macro positions from the unit areas and
+lets placement move the pins, so the grade does neither. Its floorplan
+reads the die, the macros and every pin from ``flow/footprint_1_2.tsv``,
+which ``scripts/footprint.tcl`` writes from release 1.2's global placement
+(the last stage that places pins), and never calls ``place_pins``. The two
+abstracts differ only in their obstructions.
+
+Every one-period bound of the functional SDC follows ``CLOCK_PERIOD``, so
+the grade cannot inherit a 941 ps bound. Uncertainty, derates and clock
+latency do not change with the period, so every path loses exactly 53 ps
+of slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 941 ps
+     - 888 ps
+   * - register to register, after 30 ps uncertainty
+     - 911 ps
+     - 858 ps
+   * - candidate input, 470 ps outside
+     - 441 ps
+     - 388 ps
+   * - tau output, 380 ps outside
+     - 531 ps
+     - 478 ps
+   * - core_rst_n to cand_tready, one period less 470 ps
+     - 471 ps
+     - 418 ps
+   * - core_rst_n to tau_tvalid, one period less 380 ps
+     - 561 ps
+     - 508 ps
+   * - macro read (240 ps with derate) to the bank output register
+     - about 600 ps left
+     - about 550 ps left
+   * - APB, on pclk
+     - unchanged
+     - unchanged
+
+Release 1.3's routed database, timed at 888 ps with the derived bounds
+(``scripts/grade_measure.tcl``, slow corner alone, its own extraction),
+has a worst setup slack of -36.6 ps and a TNS of -1,353.5 ps over 98
+endpoints (131 within the flow's 10 ps repair margin). At 941 ps the same
+session reads +16.4 ps, as sign-off does. Flat synthesis leaves the gates
+without a unit name, so the cells on each failing endpoint's worst path
+are counted under the endpoint's unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit of the endpoint
+     - Failing endpoints
+     - Worst slack
+     - Cells on their worst paths
+   * - u_mac_array
+     - 66
+     - -36.6 ps
+     - 1,130
+   * - u_pool
+     - 17
+     - -29.8 ps
+     - 180
+   * - top (descriptors from cand_tvalid, lane results)
+     - 10
+     - -29.6 ps
+     - 61
+   * - u_regs
+     - 3
+     - -14.0 ps
+     - 74
+   * - u_fetch
+     - 1
+     - -21.5 ps
+     - 28
+   * - u_output
+     - 1
+     - -16.4 ps
+     - 29
+   * - all
+     - 98
+     - -36.6 ps
+     - 1,482
+
+Every cell whose output has negative slack at 888 ps comes to 1,879 cells
+and 247 um² (94 of them flops, 136 already SLVT). Moving all of them to
+SLVT would take the share from 3.2% to about 5.7%, far inside the 32%
+limit, so the count of 32% is the limit that binds and the flow keeps a
+running count of SLVT cells in each stage report. Leakage is only 0.117 of
+release 1.2's 1.629 mW idle power, so the idle ratio moves by tenths of a
+point at most, and it is measured at the end.
+
+The levers are taken in this order: synthesis against 888 ps, SLVT on the
+failing cones only (the timing repair's threshold swap works only on
+violating paths, start and end flops included), sizing and buffering in
+placement, and useful skew only where the port and macro budgets allow
+it. Synthesis against 888 ps gives exactly release 1.3's netlist, because
+ABC's own estimate of the worst path (798 ps, without wires) is already
+under both periods, so it neither upsizes nor maps differently.
+
+The clock tree keeps release 1.2's structure and its SLVT and LVT levels.
+Shorter early paths through SLVT cells raise hold exposure at FF (a launch
+flop in SLVT is 4 to 5 ps faster there), so hold cells are reported by
+class. The grade's power runs pace events at 1,125 cycles of 888 ps
+through a patch on its own copy of the bench (``grade_1125/tb.patch``), and
+the memories do the same accesses per event at both grades, so the
+specification's full-rate macro figures (1.2 mW per bank macro and 4.5 mW
+per weight macro) stand for the drop analysis.
+
 Verification
 ------------
 
