@@ -196,7 +196,18 @@ proc source_constraints {file} {
   set text [read $channel]
   close $channel
   set clocks [dict create]
-  foreach {- name period} [regexp -all -inline -line {^\s*create_clock\s+-name\s+(\S+)\s+-period\s+([0-9.]+)} $text] {
+  foreach {- name period} [regexp -all -inline -line {^\s*create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)} $text] {
+    # A period set from a variable (core_clk's, from CLOCK_PERIOD) is
+    # resolved the way the source sets it
+    if {[regexp {^\$(\w+)$} $period -> variable]} {
+      if {![regexp -line "^\\s*set\\s+$variable\\s+(\\S+)\\s*$" $text -> value]} {
+        error "$file sets no $variable for the period of $name"
+      }
+      set period [subst $value]
+    }
+    if {![string is double -strict $period]} {
+      error "$file gives $name the period '$period'"
+    }
     dict set clocks $name $period
   }
   set held [dict create]
