@@ -150,7 +150,12 @@ views-only:
 # database has its views, so release 1.2's build (THREADS) and the grade's
 # (GRADE_THREADS) run side by side and the ECO follows release 1.2's
 # database. Every part always runs; any one failing fails the target, and
-# each part's verdict is in build/signoff/PART.status.
+# each part's verdict is in build/signoff/PART.status. Memory sets the
+# overlap: an ECO or detailed route takes up to 15 GB and a sign-off run at
+# four jobs about as much, and grade-01 lost the grade's ECO to the kernel's
+# out-of-memory killer with four such sessions at once on 47 GB. So the
+# sign-off runs take turns (SIGNOFF_LOCK), and release 1.2's parts wait for
+# release 1.3's ECO.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_PARTS := signoff-1.2 own-1.2 signoff-eco own-eco signoff-1125 own-1125
 signoff:
@@ -163,6 +168,8 @@ signoff:
 	echo "make signoff: $$((SECONDS - start)) s"; \
 	exit $$status
 
+SIGNOFF_LOCK := build/signoff/.run.lock
+
 # One part: its command, its log and its verdict
 part_run = @mkdir -p build/signoff; rm -f build/signoff/$@.status; start=$$SECONDS; \
 	if $(1) > build/signoff/$@.log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
@@ -170,14 +177,14 @@ part_run = @mkdir -p build/signoff; rm -f build/signoff/$@.status; start=$$SECON
 	[ $$verdict = pass ]
 
 .PHONY: signoff $(SIGNOFF_PARTS)
-signoff-1.2: views
-	$(call part_run,signoff run signoff/tau_engine.toml -D flow=$(FLOW_DIR) --record -j $(SIGNOFF_THREADS))
+signoff-1.2: views eco-layout
+	$(call part_run,flock $(SIGNOFF_LOCK) signoff run signoff/tau_engine.toml -D flow=$(FLOW_DIR) --record -j $(SIGNOFF_THREADS))
 
-own-1.2: views
+own-1.2: views eco-layout
 	$(call part_run,env FLOW_DIR=$(FLOW_DIR) THREADS=$(SIGNOFF_THREADS) bash scripts/own_checks.sh)
 
 signoff-eco: eco-views
-	$(call part_run,signoff run signoff/tau_engine_eco.toml -D flow=$(ECO_DIR) -D start=$(FLOW_DIR) --record -j $(SIGNOFF_THREADS))
+	$(call part_run,flock $(SIGNOFF_LOCK) signoff run signoff/tau_engine_eco.toml -D flow=$(ECO_DIR) -D start=$(FLOW_DIR) --record -j $(SIGNOFF_THREADS))
 
 own-eco: eco-views
 	$(call part_run,env FLOW_DIR=$(ECO_DIR) OUT_DIR=build/own_checks_eco RTL_ROOT=$(ECO_DIR)/src SCAN_ODB=$(FLOW_DIR)/4_scan_swap.odb \
@@ -185,7 +192,7 @@ own-eco: eco-views
 
 # The grade's frozen table reads release 1.2's global placement
 signoff-1125: grade-views global_place
-	$(call part_run,signoff run signoff/tau_engine_1125.toml -D flow=$(GRADE_DIR) -D start=$(FLOW_DIR) --record -j $(SIGNOFF_THREADS))
+	$(call part_run,flock $(SIGNOFF_LOCK) signoff run signoff/tau_engine_1125.toml -D flow=$(GRADE_DIR) -D start=$(FLOW_DIR) --record -j $(SIGNOFF_THREADS))
 
 # The grade's abstract is compared with release 1.2's
 own-1125: grade-views global_place views

@@ -15,3 +15,10 @@ FOOTPRINT := flow/footprint_1_2.tsv
 # The power report's workload runs on the grade's bench, paced at 1,125
 # cycles an event
 BENCH := build/g1125/src/tb/tau_engine_tb.sv
+
+# Placement and post-tree repair aim 50 ps above zero slack, mostly by
+# threshold swaps on the failing cones. At release 1.2's 0 ps the grade
+# left the tree at +1.3 ps and global routing took it to -52.1 ps after
+# repair (grade-01); at 50 ps it left the tree at +35.5 ps for 557 more
+# SLVT cells and global routing at -34.7 ps (grade-02)
+SETUP_MARGIN := 50
