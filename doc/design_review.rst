@@ -243,6 +243,100 @@ change's own list.
        run, and the bench's transfer to a core in reset: both passed in
        run ``eco-03``
 
+Release 1.5: the speed grade at 1.125 GHz
+-----------------------------------------
+
+The plan of the 1.125 GHz grade (the plan's section Speed grade at 1.125
+GHz) was reviewed on the requirements, the plan and the released flow
+before the grade was built. That review numbers its findings R17 to R21;
+they are given here as G17 to G21 so that they do not clash with the rows
+above. The grade is not signed off yet, so the rows say which of their
+runs have been made (``grade-01`` and ``grade-02``, see the runs table) and
+which wait for the release build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G17
+     - The released floorplan sets the macro x positions from each unit's
+       share of the synthesized area and calls ``place_pins`` after global
+       placement. If synthesis at 888 ps grows the array by 5%, ingest's
+       share falls from 6.4% to 6.2%, every bank macro and W0 move 4 sites
+       west, and the pins follow their cells, so the drop-in footprint
+       differs and no check sees it.
+     - serious
+     - The grade's floorplan (``flow/floorplan_fixed.tcl``) takes the die,
+       the 18 macros and every pin, placed and fixed, from
+       ``flow/footprint_1_2.tsv``, which ``scripts/footprint.tcl`` writes
+       from release 1.2's global placement, and never calls
+       ``place_pins``. The configuration's [frozen] table keeps ports,
+       pins, pin order and outline against that database.
+     - the floorplan check against the footprint on the grade's placed
+       databases (``grade-01``, ``grade-02``, and CI at every landing) and
+       CI's footprint faults; still to run in the release build: the
+       grade's sign-off run (frozen), the footprint written afresh from
+       release 1.2's database, ``scripts/compare_lef.py`` on the two
+       abstracts and ``make grade-faults``
+   * - G18
+     - The functional SDC wrote the core_rst_n bound, the two scan-link
+       bounds and the two APB crossing bounds as 941. Timed at 888 ps
+       with only the period changed, a 450 ps path from core_rst_n to
+       cand_tready passes, but the merge needs it within 888 - 470 = 418
+       ps, so a beat is accepted during reset.
+     - serious
+     - Every one-period bound and the period itself come from
+       ``CLOCK_PERIOD``, which make exports and each configuration sets in
+       its [[mode]] vars. The budget tables and the integration notes give
+       the 418 and 508 ps figures.
+     - the reset paths at 888 ps in the grade's timing (418 ps budget,
+       121 ps of slack at global route in ``grade-01``); release 1.2's and
+       1.3's databases rebuilt byte for byte in ``grade-01``; still to run:
+       the grade's views and their read-back of the reset arcs
+   * - G19
+     - A clean ``make signoff`` of releases 1.2 and 1.3 took 3 h 9 min,
+       and in ``views-01`` it did not finish inside a session, because
+       sign-off runs and own checks ran in series after every build. A
+       third configuration takes it to 3 h 40 min to 4 h 45 min.
+     - medium
+     - Each sign-off run and each set of own checks is a make target of
+       its own that starts once its database has its views, run by
+       ``make -j 4``. Release 1.2's build (8 threads) and the grade's (7)
+       run side by side, and the ECO follows release 1.2's database.
+     - ``grade-01``'s ``make signoff`` (3 h 49 min, the grade's part
+       stopped), and the release build, still to run
+   * - G20
+     - The bench paces full load at 1,062 cycles per event, which at 888
+       ps is one event per 943 ns, and the idle script forces 941 ps, so
+       the idle ratio comes out about 0.6 points kinder. The drafted
+       limits also scaled the macros' full-rate power by 1.125 / 1.0625,
+       although the memories do the same accesses per event.
+     - minor
+     - The grade's bench copy paces at 1,125 cycles (``grade_1125/tb.patch``),
+       the power script takes its period from ``CLOCK_PERIOD`` and refuses
+       a bench whose events do not come every 990 to 1,000 ns, and the
+       limits keep the specification's 1.2 and 4.5 mW.
+     - the power script's refusal of a bench paced for the other grade,
+       seen on both benches; still to run: the grade's power report and
+       own idle-ratio check
+   * - G21
+     - The plan put SLVT on every path under 69 ps of slack at 941 ps,
+       but each path loses exactly 53 ps, and it called the idle figure
+       mostly leakage, while leakage is 0.117 of 1.629 mW, so the 15%
+       idle limit can never stop SLVT before the 32% count does.
+     - minor
+     - The threshold is 53 ps (63 with the repair margin), the count of
+       32% is the stop, and the idle ratio is measured at the end.
+     - the measurement table of the plan (``scripts/grade_measure.tcl`` on
+       release 1.3's routed database) and the stage reports' SLVT count
+       in ``grade-01`` and ``grade-02``; still to run: the own SLVT share
+       check on the grade's final database
+
 Reset cases
 -----------
 

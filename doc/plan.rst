@@ -1734,6 +1734,17 @@ the memories do the same accesses per event at both grades, so the
 specification's full-rate macro figures (1.2 mW per bank macro and 4.5 mW
 per weight macro) stand for the drop analysis.
 
+What the levers gave so far (runs ``grade-01`` and ``grade-02``): with
+release 1.2's repair aims the grade left the clock tree at +1.3 ps, and
+global routing lost 53 ps that its repair could not win back, because the
+repaired nets' new routes were longer than the placement estimate and the
+array's operand and product registers sit in clock groups up to 57 ps
+apart. Aiming the repairs after placement and after the tree 50 ps above
+zero slack (``grade_1125/settings.mk``) moved 557 more cells to SLVT by the
+tree stage (3.9% of the cells) and left the tree at +35.5 ps, global route
+at -34.7 ps and detailed route at -26.3 ps before the ECO, against -52.1
+and -38.2 ps. Useful skew has not been used.
+
 Verification
 ------------
 

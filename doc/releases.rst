@@ -7,6 +7,44 @@ lands it and the run that made its figures, and compares those figures
 with the release before. The run records in ``runs/`` give the tool's own
 lines. The targets of the current release are in the README.
 
+Release 1.5 (in progress)
+-------------------------
+
+Release 1.5 adds a second speed grade, the engine at 1.125 GHz (core_clk
+888 ps) with release 1.3's function, implemented from synthesis in its own
+build folder on release 1.2's footprint and signed off with its own
+configuration (``signoff/tau_engine_1125.toml``). Its plan is the plan's
+section Speed grade at 1.125 GHz, and the review of that plan is the
+section Release 1.5 of the design review.
+
+What is in place:
+
+- Every one-period bound of the functional SDC and the period itself
+  follow ``CLOCK_PERIOD``. Release 1.2's and release 1.3's databases came
+  out byte for byte in ``grade-01`` (``final.def`` checksums
+  ``dd9411f4...`` and ``5f9e7028...``).
+- The grade's floorplan reads the die, the 18 macros and every pin from
+  ``flow/footprint_1_2.tsv`` and never places a pin. The own checks compare
+  the floorplan and the abstract with release 1.2's, and the configuration
+  has a [frozen] table on ports, pins, pin order and outline.
+- ``make signoff`` builds the three databases side by side and runs each
+  sign-off run and each set of own checks as a target of its own.
+- CI adds the grade's lock and design, its flow through scan stitching,
+  ``--early`` on it, its floorplan against the footprint and the footprint
+  faults (17 steps, 1,206 s at 4 threads).
+
+What is not done: the grade misses setup at SS. ``grade-01`` (release
+1.2's repair aims) reached -38.2 ps at detailed route and lost its ECO to
+the out-of-memory killer, and ``grade-02`` (placement and tree repairs
+aimed 50 ps higher) reached -26.3 ps at detailed route and -41.3 ps after
+the ECO's three rounds, because each round's route takes back what its
+repair wins. The third attempt, the grade's sign-off run, views and own
+checks, and the clean release build with its ``--release`` runs are still
+to come. In ``grade-01`` the new ``make signoff`` signed release 1.2's
+database off (SIGNOFF PASS, 28 checks) and release 1.3's (SIGNOFF PASS, 29
+checks), each with its own checks 7 of 7, and ``runs/signoff.csv`` came
+out unchanged.
+
 Release 1.4
 -----------
 

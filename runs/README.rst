@@ -245,3 +245,28 @@ and macros (3,898.5 um² of macros come on top).
        300.2 ps at SS (target at most 304)
      - 10,181
      - ``views-01.rst``
+   * - grade-01
+     - the 1.125 GHz grade's first run, in a fresh clone of ``2febcf1`` by
+       one ``make signoff`` beside releases 1.2 and 1.3: release 1.2's and
+       1.3's databases byte for byte, release 1.2 SIGNOFF PASS (28 checks)
+       and own checks 7 of 7, release 1.3's own checks 7 of 7; the grade
+       routed and stopped in its ECO by the out-of-memory killer; the
+       views' read-back failed on the SDC's period variable (mended in
+       ``86fd797``, so not a clean release build)
+     - -38.2 (grade, routed, before the ECO)
+     - -285.0
+     - +0.4 (grade, routed, before the ECO)
+     - 0
+     - 0 (router)
+     - 10,381 (grade, global route)
+     - ``grade-01.rst``
+   * - grade-02
+     - the grade with its placement and tree repairs aimed 50 ps above
+       zero slack (development run)
+     - -26.3 (routed, before the ECO)
+     - -75.2
+     - -0.6 (routed, before the ECO)
+     - 0
+     - 0 (router)
+     - 10,392 (global route)
+     - ``grade-02.rst``

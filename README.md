@@ -7,6 +7,8 @@ INT8 network on the constituents and on each pooled cone, and sends one
 packet of tau candidates per event. It is built flat on ASAP7 at 1.0625 GHz
 (core_clk 941 ps) with 16 candidate bank macros and 2 weight macros, from
 hand-written SystemVerilog through our own Yosys and OpenROAD scripts.
+A second speed grade at 1.125 GHz (core_clk 888 ps) with release 1.3's
+function on the same footprint is in progress as release 1.5.
 
 ![Routed layout of eco-01, cells coloured by unit, the ECO's cells ringed](runs/eco-01_layout.png)
 
@@ -26,7 +28,6 @@ moved it, otherwise from release 1.2's run `full-10`.
 | Sign-off, release 1.2 database | still SIGNOFF PASS | 28 checks in `make signoff`; 29 with `--release` at `19219b5` | `views-01` |
 | ECO size | at most 0 cells moved, 64 added, 50 removed, 124 nets rerouted | 0, 48, 22, 124 | `eco-03` |
 | Longest APB transfer, core_clk 10 ns | completes within the limit of 16 wait states | 12 wait states after another transfer, 15 for a request raised at ISSUE_LIMIT | `eco-03`, bench |
-| Placed setup at SS with scan, gates, 5% OCV, 30 ps | WNS no worse than -47 ps (trial goal) | +14.1 ps | `trial-04` |
 | Routed setup, func, SS TT FF | no negative slack, at least +10 ps at SS | +16.4 ps (TNS 0), +146.7, +212.1 ps | `eco-03` |
 | Routed hold, func, SS TT FF | no negative slack | +26.0, +16.3, +9.6 ps | `eco-03` |
 | Routed hold, shift, SS TT FF | no negative slack | +13.3, +10.4, +9.6 ps | `eco-03` |
@@ -46,15 +47,27 @@ moved it, otherwise from release 1.2's run `full-10`.
 | Cells and utilization | reported | 69,853 standard cells, 10,181 um², 10,647 registers, 69,698 synthesized cells. Utilization 55.2% in `full-10` | `eco-03` |
 | SLVT share | at most 32% of cells | 3.2% (2,223 of 69,827) | `full-10`, own script |
 | Scan chains | 8 chains within 10%, each shifts | 1,330 to 1,334 flops (0.30% apart), all 8 shift | `eco-03`, own script |
-| Outline and starting utilization | 3:2, 54% | 201.69 x 134.46 um die, 54.07% | `full-10`, own script |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `full-10`, `eco-03` |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | `full-10`, `eco-03` |
 | Hand-off timing models | late and early data at SS, TT and FF in both modes, with the block's derate, read back within 2 ps or 1% of the path | 12 libraries; every port figure within 0.01 ps (459 in func, 454 in shift at each corner); with the BUFx4 on every input, up to 6.3 ps (Open items) | `views-01` |
-| Antenna data in the abstract | gate and diffusion area on its pins | not written: the abstract writer writes none and the kit carries none; the cells behind each pin are in `tau_engine_pins.tsv` | `views-01` |
 
 The limits of 304 ps, +10 ps, 50.1 mW and 2,400 hold cells are release
 goals. The design is flat, so sign-off's timing is its flat timing, and the
 SDC sets no `set_max_transition -clock_path`.
+
+### The 1.125 GHz grade (release 1.5, not signed off)
+
+The grade has release 1.3's function on release 1.2's footprint, from its
+own synthesis at 888 ps. Its figures are from development runs.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Footprint | release 1.2's die, pins and macro places | die, core, 18 macros and 237 pins equal to the footprint file (own floorplan check, CI) | `grade-01`, `grade-02` |
+| Sustained rate | at most 1,125 cycles per event | 768 cycles per event (bench on the RTL, 16 of 16 runs) | bench |
+| Setup, func, SS | no negative slack at 888 ps | not met: -41.3 ps (TNS -68.6) after the ECO's three rounds on the flow's extraction, no sign-off run yet | `grade-02` |
+| SLVT share | at most 32% of cells | 4.2% (3,011 of 72,131) after the ECO's first round, from the stage report | `grade-02` |
+| Release 1.2 and 1.3 databases | byte for byte with the derived bounds | `final.def` checksums equal to `views-01`'s; SIGNOFF PASS (28 and 29 checks), own checks 7 of 7 each | `grade-01` |
+| CI | about 30 minutes | 17 steps in 1,206 s at 4 threads | CI |
 
 ## Releases
 
@@ -65,6 +78,7 @@ SDC sets no `set_max_transition -clock_path`.
 | 1.2 | `ca5d143` (flow of `31d9248`) | `full-10` | Clock power work (LVT leaf level, counter clock gate), die fixed at its freeze outline, 49.4 mW |
 | 1.3 | `7c1b735` | `eco-03` | Functional ECO, APB answers at every core_clk period from 941 ps to 10 ns (wait limit 16, request tag) |
 | 1.4 | `19219b5` (release runs) | `views-01` | Timing models with early and late data at SS, TT and FF in both modes, read back against the block; layout of 1.3 |
+| 1.5 | not released | `grade-01`, `grade-02` | 1.125 GHz grade on the same footprint; one-period bounds from the period; `make signoff` in parallel parts |
 
 Each release's story and figures, and the RTL freeze, are in
 `doc/releases.rst`. The views of release 1.4 and how the chip uses them
@@ -72,50 +86,41 @@ are in the integration notes (`doc/integration.rst`).
 
 ## Open items
 
-Nothing is in `signoff/pending`. Items of releases 1.2 and 1.3 are given
-in full in `doc/releases.rst`, those of 1.4 in `runs/views-01.rst`.
+Nothing is in `signoff/pending`. Items of releases 1.2 to 1.4 are given in
+full in `doc/releases.rst` and the run records; the short list:
 
-- The abstract carries no antenna data: `write_abstract_lef` writes none
-  even for cells that have it, and ASAP7 has no antenna rule or area.
-- A model pin holds its net's capacitance but not its resistance. With the
-  BUFx4 on the clock, the top's clock is up to 6.3 ps late (`runs/views-01.rst`).
-- The models' input values are taken at a 15 ps data transition, and the
-  read-back compares at table points and counts budgets from the clock pin.
-- The goal of 124 rerouted nets was set from `eco-01`'s own figure, after it.
-- The worst data slew rose to 300.2 ps at SS (277.8 ps in release 1.2),
-  behind the ECO's NAND2. No ECO step reads the routed slew.
-- The ECO route's retry carries stale markers, so a retry stops the stage,
-  and the 1,031 markers of `full-10`'s ECO are stale (`runs/eco-01.rst`).
-- The bench sees a dropped tag compare only in its 10 ns restart sweep and
-  simulates no period above 10 ns. The new runs reach netlists only in gatesim.
-- The own power report runs release 1.2's workload on the ECO's netlist, and
-  the ECO's shift-mode hold step does not check slew, as in release 1.2.
-- `flow/eco_functional.tcl` repeats part of `flow/eco.tcl`, which stays as is.
-- `make eco-faults` needs a built database, so it is not in CI. Two of its
-  stops cannot be reached by any input, and the other 24 stopped in `eco-03`.
-- `eco-03` matches `full-10` by sign-off figures, not byte for byte.
-- Power is 0.7 mW under the 50.1 mW goal, with the MAC data path untouched.
-- The SRAM clock pins lead the registers by 29.4 ps, not the plan's first
-  60 ps (the plan, section Clock tree), and their inputs take 406 hold cells.
-- The crossbar clone `u_xbar.u_gate.u_icg_clone9` is the second latest
-  branch (254.0 ps against a 232.4 ps mean).
-- Clock slew at TT is 55.6 ps against 60 ps, from leaf BUFx4 at up to 16 fF.
-- The ECO's `repair_design` does not read the routed SPEF, so a net whose
-  slew the wire sets is not mended.
-- The placement-stage shift-hold step has no setup guard (`runs/trial-05.rst`),
-  and the views' check of the shift SDC does not see the gated flops.
-- Regions are not fenced (review finding R11).
-- A large ECO repair or repeated pin-access failure routes every net again
-  (about 45 minutes a step), which in `full-07` left 20 to 46 slew misses.
-- A stage run at another `THREADS` places again (the digest holds it).
-- Three mutants survive. Two are caught as planted faults in CI, one is equivalent.
-- The `else` arm of `if (pair_granted)` in the gather cannot be reached, and
-  a reset of one domain alone from a random start is not run.
-- Release 1.2 times out every APB transfer at a 10 ns core_clk.
-- Bank and weight macro ports are kept apart only by an assertion in
-  `tau_xbar`, and a weight commit against a network read has no check.
-- Macro power and paths, in the timing models too, rest on abstract,
-  typical-only fakeram views and are estimates.
+- The grade misses setup at SS: -41.3 ps after two attempts (`grade-01`,
+  `grade-02`), because each ECO route takes back what its repair won. The
+  third attempt (repairs after global route and in the ECO aimed higher,
+  useful skew on the accumulators) has not been run.
+- Release 1.5 is not built: its clean `make signoff` from a fresh clone,
+  the grade's sign-off run, views and own checks, and the `--release` runs
+  of all three configurations are still to come.
+- The grade's ECO routes every net again when it changes more than 100
+  cells (145 in `grade-02`, 156 in `grade-01`), about 35 minutes a round.
+- `grade-01` lost the grade's ECO to the out-of-memory killer (two ECOs,
+  a sign-off run and a development route on 47 GB); sign-off runs now
+  take turns, and the new order of `make signoff` has not run yet.
+- The abstract carries no antenna data (the writer writes none, and ASAP7
+  has no antenna rule or area); the cells behind each pin are listed.
+- The timing models hold a pin's capacitance but not its resistance (a
+  BUFx4 clock is up to 6.3 ps late), take inputs at one 15 ps data slew,
+  and are read back at table points with budgets from the clock pin.
+- Release 1.3's worst data slew is 300.2 ps at SS against 304, behind the
+  ECO's NAND2; no ECO step reads the routed slew, and `repair_design` in
+  the ECO does not read the routed SPEF.
+- The goal of 124 rerouted nets was set from `eco-01`'s own figure, the
+  ECO route's retry carries stale markers, `flow/eco_functional.tcl`
+  repeats part of `flow/eco.tcl`, and `make eco-faults` and `make
+  grade-faults` need built databases, so CI does not run them.
+- Power is 0.7 mW under release 1.2's 50.1 mW goal, with the MAC data path
+  untouched. The SRAM clock pins lead the registers by 29.4 ps and take 406
+  hold cells; `u_xbar.u_gate.u_icg_clone9` is the second latest branch.
+- Clock slew at TT is 55.6 ps against 60 ps. Regions are not fenced
+  (R11). A stage run at another `THREADS` places again.
+- Three mutants survive (two caught as planted faults in CI, one
+  equivalent). Macro power and paths rest on typical-only fakeram views
+  and are estimates.
 
 ## Tools
 
@@ -134,14 +139,16 @@ in `$FLOW_HOME`. Only `signoff run` output of SIGNOFF PASS counts as signed off.
     make eco-layout    # release 1.3's ECO on release 1.2's final database, in build/eco
     make eco-views     # the ECO's GDS and hand-off views in build/eco/views, each read back
     make eco-faults    # the ECO's own stops, each seen to stop on a planted bad input (needs the built database)
-    make signoff       # everything from a clean checkout, both databases, signoff run and scripts/own_checks.sh on each
+    make grade-views   # the 1.125 GHz grade from synthesis to its views in build/g1125 (any stage: make grade-place, grade-global_route)
+    make grade-faults  # the grade's footprint and abstract comparisons, each seen to stop on planted faults
+    make signoff       # everything from a clean checkout, all three databases, each signed off and given scripts/own_checks.sh
     signoff run signoff/tau_engine.toml --only design,bench
 
 Each flow stage reruns only when the digest of its inputs changes, so
-`build/` can be a link to a cache folder. A clean `make signoff` took
-3 h 9 min at 8 threads in `eco-03`; in `views-01`, beside other runs, its
-stages through both sets of views took 2 h 47 min (`runs/views-01.rst`).
-`make ci` takes 13 to 25 minutes at 4 to 8 threads, and 32 at 2 threads.
+`build/` can be a link to a cache folder. `make signoff` of the two
+released databases took 3 h 9 min in `eco-03`; with the grade beside them
+in `grade-01` it ran 3 h 49 min, the grade's part stopped (`runs/grade-01.rst`).
+`make ci` took 20 minutes at 4 threads with the grade's steps.
 
 ## Repository
 
@@ -149,7 +156,7 @@ stages through both sets of views took 2 h 47 min (`runs/views-01.rst`).
 |---|---|
 | `rtl/`, `tb/`, `model/` | the RTL (top `tau_engine`), the testbenches and the reference model |
 | `constraints/`, `flow/`, `Makefile` | SDC by mode and one script per flow stage |
-| `eco/`, `signoff/` | release 1.3's patch, and the sign-off configurations, limits and pending list |
+| `eco/`, `grade_1125/`, `signoff/` | release 1.3's patch, the 1.125 GHz grade's settings and bench patch, and the sign-off configurations, limits and pending list |
 | `doc/` | the plan, interface, integration notes, design review, ECO and releases |
 | `scripts/` | the project's own checks and their fault demonstrations |
 | `runs/` | the runs table, the run records and `signoff.csv` |
