@@ -179,3 +179,39 @@ commit (no flow stage before the views changed, so every database was
 kept), and ``make signoff-1.2 own-1.2`` ran in it again. This run is
 therefore not the clean release build that the release needs, which must
 be made again from a fresh clone of one commit.
+
+The sign-off parts
+------------------
+
+The make ran 13,754 s (3 h 49 min) and ended with the grade's two parts
+not run:
+
+.. code-block:: text
+
+   signoff-1.2    pass in 3368 s   (run again in the clone at 86fd797)
+   own-1.2        pass in 610 s    (the same)
+   signoff-eco    pass in 3220 s
+   own-eco        pass in 443 s
+   signoff-1125   not run
+   own-1125       not run
+   make signoff: 13754 s
+
+Release 1.2's configuration gave SIGNOFF PASS with 28 checks (setup +16.4
+ps, hold +9.6 ps, 49.432 mW), release 1.3's SIGNOFF PASS with 29 checks
+(frozen 7 of 7, goals 6 of 6), and the own checks passed 7 of 7 on each.
+Their figures equal ``views-01``'s, and ``runs/signoff.csv`` came out
+unchanged. Release 1.3's ``final.def`` has the checksum
+``5f9e7028fc885ea541be06a62d8fe4ea``, exactly ``views-01``'s. The two
+sign-off runs took 56 and 54 minutes, about twice their time alone,
+because they ran beside the grade's routing, release 1.3's ECO and
+``grade-02``.
+
+The make is built so that release 1.2's and the grade's builds run side
+by side (8 and 7 threads) and each part starts when its database has its
+views. The memory at the moment of the kill is why ``make signoff`` now
+lets one sign-off run go at a time and starts release 1.2's parts only
+after release 1.3's ECO. That order has not run yet.
+
+CI (``make ci`` in a fresh clone of ``2febcf1`` with an empty HOME, 4
+threads) passed 17 of 17 steps in 1,206 s, the grade's flow through scan
+stitching (885 s) beside the released flow's (854 s).

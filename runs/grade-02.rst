@@ -107,9 +107,53 @@ accumulator and the lane results behind it stayed under +10 ps.
 After the third round's route the functional setup slack at SS was -41.3
 ps (TNS -68.6 ps) on the flow's extraction, on ``u_mac_array.accumulator``
 paths, and the rounds were used up. The shift step then added 51 delay
-cells for a shift hold slack of -15.5 ps and routed 320 nets again. So the
-grade's second attempt does not close setup either. No sign-off run was
-made on it.
+cells for a shift hold slack of -15.5 ps and routed 320 nets again. The
+stage's final report, on its own extraction:
+
+.. code-block:: text
+
+   stage final
+   setup WNS -41.4 ps, TNS -68.5 ps (slow corner)
+   standard cells 72202, 10406.3 um2 (taps, fill and macros excluded)
+   flops 10647, SLVT cells 3022 (4.2%)
+   hold slow worst 17.7 ps, fast worst 9.7 ps
+   max slew: u_ingest.u_gate.u_icg_clone2/SE 325.79 ps against 320
+
+So the grade's second attempt does not close setup either, and the flow's
+electrical report shows one slew miss on a clock gate's scan enable. No
+sign-off run was made on it.
+
+The clock tree is slower at global route
+----------------------------------------
+
+The core_clk arrivals at the registers (SS, the stage reports' clock
+table) show the cause that the paths only hinted at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - release 1.2 mean, spread (ps)
+     - grade mean, spread (ps)
+   * - tree built
+     - 252.1, 73.3
+     - 249.9, 62.7
+   * - global route
+     - 265.6, 67.2
+     - 313.9, 88.0
+   * - final
+     - 250.6, 60.9
+     - 319.2, 98.5
+
+The grade's tree is release 1.2's when it is built, but its clock nets
+come out of global routing about 50 ps slower and 20 ps wider than release
+1.2's, and they stay so after detailed routing. The spread is what puts
+the operand registers' launch up to 57 ps after the product registers'
+capture. Global routing needed extra iterations to remove overflow in
+both grades, so the likely cause is that the clock nets of the denser
+array are detoured, and the third attempt should first find which clock
+nets grow and keep them short (routing the clock nets before the signal
+nets, or relieving the array) before it aims any repair higher.
 
 What the two attempts show
 --------------------------
@@ -120,7 +164,7 @@ reaches +10 ps on the parasitics it reads, lose 30 to 100 ps again to the
 routes of the nets around the changed cells. A repair that only swaps
 thresholds or pins changes the routed length of no net, but the delay
 cells of hold repair and the slew buffers do, and a first round of more
-than 100 cells routes every net again. The third attempt should therefore
+than 100 cells routes every net again. Beside the clock routes above, the third attempt should therefore
 win the slack before routing and keep the ECO small: aim the repair after
 global routing well above the 10 ps of release 1.2 (``ROUTE_SETUP_MARGIN``)
 and the ECO's setup repair likewise, so that the threshold swaps, which

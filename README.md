@@ -64,8 +64,8 @@ own synthesis at 888 ps. Its figures are from development runs.
 |---|---|---|---|
 | Footprint | release 1.2's die, pins and macro places | die, core, 18 macros and 237 pins equal to the footprint file (own floorplan check, CI) | `grade-01`, `grade-02` |
 | Sustained rate | at most 1,125 cycles per event | 768 cycles per event (bench on the RTL, 16 of 16 runs) | bench |
-| Setup, func, SS | no negative slack at 888 ps | not met: -41.3 ps (TNS -68.6) after the ECO's three rounds on the flow's extraction, no sign-off run yet | `grade-02` |
-| SLVT share | at most 32% of cells | 4.2% (3,011 of 72,131) after the ECO's first round, from the stage report | `grade-02` |
+| Setup, func, SS | no negative slack at 888 ps | not met: -41.4 ps (TNS -68.5) in the flow's final report, no sign-off run yet | `grade-02` |
+| SLVT share | at most 32% of cells | 4.2% (3,022 of 72,202), flow's final report | `grade-02` |
 | Release 1.2 and 1.3 databases | byte for byte with the derived bounds | `final.def` checksums equal to `views-01`'s; SIGNOFF PASS (28 and 29 checks), own checks 7 of 7 each | `grade-01` |
 | CI | about 30 minutes | 17 steps in 1,206 s at 4 threads | CI |
 
@@ -89,10 +89,10 @@ are in the integration notes (`doc/integration.rst`).
 Nothing is in `signoff/pending`. Items of releases 1.2 to 1.4 are given in
 full in `doc/releases.rst` and the run records; the short list:
 
-- The grade misses setup at SS: -41.3 ps after two attempts (`grade-01`,
-  `grade-02`), because each ECO route takes back what its repair won. The
-  third attempt (repairs after global route and in the ECO aimed higher,
-  useful skew on the accumulators) has not been run.
+- The grade misses setup at SS: -41.4 ps after two attempts (`grade-01`,
+  `grade-02`). Its clock nets come out of global routing about 50 ps
+  slower and 20 ps wider than release 1.2's, and each ECO route takes back
+  what its repair won. The third attempt has not been run.
 - Release 1.5 is not built: its clean `make signoff` from a fresh clone,
   the grade's sign-off run, views and own checks, and the `--release` runs
   of all three configurations are still to come.
