@@ -123,6 +123,27 @@ So the grade's second attempt does not close setup either, and the flow's
 electrical report shows one slew miss on a clock gate's scan enable. No
 sign-off run was made on it.
 
+The placement
+-------------
+
+.. image:: grade-02_layout.png
+
+``make grade-images`` on grade-02's final database (``runs/grade-02_layout.png``)
+shows the root cause. In release 1.2 (``runs/eco-01_layout.png``) the MAC
+array (red) sits in one block between the two weight macros and the gather
+(blue) around the bank ring. In the grade the array is spread along the
+whole south half of the die, from the west edge under the bank ring and
+both weight macros to the east edge, and the gather has moved north. The
+macros and pins are release 1.2's, but the placer, which in release 1.2
+placed the cells first without pins and then the pins next to them, now
+starts from fixed pins and settles elsewhere. With no region fences
+(review finding R11) nothing holds the units to the plan's regions, so the
+array's registers and its clock groups are far apart, which is what the
+clock tree and the paths below show. The third attempt should keep the
+units in the plan's regions (fences or region constraints from release
+1.2's floorplan report), or start global placement from release 1.2's
+cell positions, since the grade's netlist is release 1.3's.
+
 The clock tree is slower at global route
 ----------------------------------------
 

@@ -90,9 +90,11 @@ Nothing is in `signoff/pending`. Items of releases 1.2 to 1.4 are given in
 full in `doc/releases.rst` and the run records; the short list:
 
 - The grade misses setup at SS: -41.4 ps after two attempts (`grade-01`,
-  `grade-02`). Its clock nets come out of global routing about 50 ps
-  slower and 20 ps wider than release 1.2's, and each ECO route takes back
-  what its repair won. The third attempt has not been run.
+  `grade-02`). With fixed pins and no fences its MAC array spreads along
+  the whole south half of the die (`runs/grade-02_layout.png`), its clock
+  comes out of global routing 50 ps slower and 20 ps wider than release
+  1.2's, and each ECO route takes back what its repair won. The third
+  attempt (units held to the plan's regions) has not been run.
 - Release 1.5 is not built: its clean `make signoff` from a fresh clone,
   the grade's sign-off run, views and own checks, and the `--release` runs
   of all three configurations are still to come.
