@@ -1743,7 +1743,11 @@ apart. Aiming the repairs after placement and after the tree 50 ps above
 zero slack (``grade_1125/settings.mk``) moved 557 more cells to SLVT by the
 tree stage (3.9% of the cells) and left the tree at +35.5 ps, global route
 at -34.7 ps and detailed route at -26.3 ps before the ECO, against -52.1
-and -38.2 ps. Useful skew has not been used.
+and -38.2 ps. Useful skew has not been used. The layout shows why neither
+closes: with the pins fixed from the start and no region fences, the
+placer spreads the array along the whole south half of the die instead of
+between the weight macros, so the array's clock groups and paths are long.
+The next attempt holds the units to the regions of the Floorplan section.
 
 Verification
 ------------

@@ -38,7 +38,9 @@ What is not done: the grade misses setup at SS. ``grade-01`` (release
 the out-of-memory killer, and ``grade-02`` (placement and tree repairs
 aimed 50 ps higher) reached -26.3 ps at detailed route and -41.3 ps after
 the ECO's three rounds, because each round's route takes back what its
-repair wins. The third attempt, the grade's sign-off run, views and own
+repair wins. Its layout shows the cause: without fences the array spreads
+along the south half of the die (``runs/grade-02_layout.png``). The third
+attempt, the grade's sign-off run, views and own
 checks, and the clean release build with its ``--release`` runs are still
 to come. In ``grade-01`` the new ``make signoff`` signed release 1.2's
 database off (SIGNOFF PASS, 28 checks) and release 1.3's (SIGNOFF PASS, 29
