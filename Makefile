@@ -10,6 +10,9 @@ include grade_$(GRADE)/settings.mk
 endif
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 FOOTPRINT ?=
+# Release 1.2's placement of its named cells, where a grade's global
+# placement starts (scripts/place_start.tcl); empty for release 1.2
+PLACE_START ?=
 # The bench whose workload gives the power report's activity
 BENCH ?= tb/tau_engine_tb.sv
 
@@ -17,7 +20,7 @@ FLOW_DIR ?= build/flow
 REPORT_DIR = $(FLOW_DIR)/reports
 STAGE := scripts/stage.sh
 
-export TOP DESIGN_JSON SDC_FUNC RTL_FILES THREADS FLOW_DIR REPORT_DIR FOOTPRINT BENCH
+export TOP DESIGN_JSON SDC_FUNC RTL_FILES THREADS FLOW_DIR REPORT_DIR FOOTPRINT BENCH PLACE_START
 export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS MACROS RC_TCL TRACKS_TCL SLOW_LIBS FAST_LIBS VTS
 export SYNTH_LIBS SYNTH_SEQ_LIB SYNTH_ARGS DONT_USE CLOCK_PERIOD ABC_DRIVER ABC_LOAD TIEHI TIELO MIN_BUFFER
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_WIDTH MACRO_HALO TAP_CELL TAP_DISTANCE SIGNAL_LAYERS CLOCK_LAYERS
@@ -75,7 +78,7 @@ scan_swap: pdn
 
 global_place: scan_swap
 	@$(call digest,$(PLACE_SETTINGS)) $(STAGE) 5_global_place $(FLOW_DIR)/5_global_place.odb flow/global_place.tcl $(PLACE_INPUTS) \
-	  $(FLOW_DIR)/4_scan_swap.odb -- $(OPENROAD) flow/global_place.tcl
+	  flow/place_start.tcl $(PLACE_START) $(FLOW_DIR)/4_scan_swap.odb -- $(OPENROAD) flow/global_place.tcl
 
 scan_stitch: global_place
 	@$(call digest,$(STITCH_SETTINGS)) $(STAGE) 6_scan_stitch $(FLOW_DIR)/6_scan_stitch.odb flow/scan_stitch.tcl flow/clock_groups.tcl $(PLACE_INPUTS) \
@@ -307,6 +310,8 @@ grade-faults: grade-views views
 	  bash scripts/tests/footprint_faults.sh
 	@LEF_A=$(FLOW_DIR)/views/tau_engine.lef LEF_B=$(GRADE_DIR)/views/tau_engine.lef BUILD_DIR=$(GRADE_DIR)/faults/lef \
 	  bash scripts/tests/compare_lef_faults.sh
+	@GRADE_ODB=$(GRADE_DIR)/4_scan_swap.odb START_ODB=$(FLOW_DIR)/5_global_place.odb BUILD_DIR=$(GRADE_DIR)/faults/place_start \
+	  bash scripts/tests/place_start_faults.sh
 
 # The grade's own checks, run inside GRADE_MAKE so that they see its settings
 grade-own-checks:

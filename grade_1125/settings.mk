@@ -22,3 +22,24 @@ BENCH := build/g1125/src/tb/tau_engine_tb.sv
 # repair (grade-01); at 50 ps it left the tree at +35.5 ps for 557 more
 # SLVT cells and global routing at -34.7 ps (grade-02)
 SETUP_MARGIN := 50
+
+# Global placement starts from release 1.2's places of the 10,615 registers
+# and clock gates (flow/place_start_1_2.tsv, scripts/place_start.tcl). From
+# fixed pins and no start, the placer spread the MAC array along the whole
+# south half of the die (runs/grade-02_layout.png), away from release 1.2's
+# block between the weight macros, and the clock came out of global routing
+# 50 ps slower and 20 ps wider than release 1.2's
+PLACE_START := flow/place_start_1_2.tsv
+
+# Global route's and the ECO's repairs aim 30 ps above zero slack: in
+# grade-02 each ECO round reached its 10 ps aim on the parasitics it read,
+# and the route of the changed nets then took 20 to 40 ps back
+ROUTE_SETUP_MARGIN := 30
+ECO_SETUP_MARGIN := 30
+
+# An ECO round of up to 400 changed cells routes only their nets and their
+# neighbours' again. In grade-02 the first round changed 145 cells, routed
+# every net again, and went from -26.3 to -102.5 ps on paths it never
+# touched. The incremental route falls back to the full one on a pin
+# without access after ECO_ACCESS_RETRIES tries.
+ECO_INCREMENTAL_CELLS := 400

@@ -104,6 +104,8 @@ finish grade_flow
 grade_placed=$grade_dir/6_scan_stitch.odb
 step grade_early signoff run signoff/tau_engine_1125.toml --early "$grade_placed" --out "$out/signoff_grade_early" -j "$threads"
 step grade_floorplan env ODB="$grade_placed" FOOTPRINT=flow/footprint_1_2.tsv openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+step place_start_faults env GRADE_ODB="$grade_dir/4_scan_swap.odb" START_ODB="$flow_dir/5_global_place.odb" \
+  BUILD_DIR="$out/place_start_faults" THREADS=2 bash scripts/tests/place_start_faults.sh
 
 finish function
 finish macro_idle

@@ -5,7 +5,8 @@
 # (the ECO starts from release 1.2's layout, which has the outline's start).
 # For the 1.125 GHz grade: FLOW_DIR=build/g1125, RTL_ROOT=build/g1125/src and
 # BENCH=build/g1125/src/tb/tau_engine_tb.sv, with make's CLOCK_PERIOD and
-# FOOTPRINT in the environment for the bench runs and the floorplan check.
+# FOOTPRINT in the environment for the bench runs and the floorplan check,
+# and PLACE_START for the comparison of the placement start.
 set -uo pipefail
 
 threads=${THREADS:-8}
@@ -53,6 +54,11 @@ check floorplan env ODB="$final" $openroad_run scripts/check_floorplan.tcl
 if [ -n "${FOOTPRINT:-}" ]; then
   check footprint_source compare_footprint
   check abstract python3 scripts/compare_lef.py "${FOOTPRINT_LEF:-build/flow/views/tau_engine.lef}" "$flow_dir/views/tau_engine.lef"
+fi
+# A grade whose placement starts from release 1.2's: the committed start is
+# still what release 1.2's global placement holds
+if [ -n "${PLACE_START:-}" ]; then
+  check place_start_source env OUT_DIR="$out/place_start" bash scripts/place_start_check.sh
 fi
 # The gate-level bench that make views built is reused; it is rebuilt only when its sources differ
 check idle_ratio env ODB="$final" SPEF="$flow_dir/final.spef" BUILD_DIR="$flow_dir/views/power" THREADS="$threads" \
