@@ -110,10 +110,17 @@ for {set strip 0} {$strip < $chains} {incr strip} {
   set chain_flops [concat $mux_flops $core_flops]
 
   # scan_out is timed on core_clk, and a synchronizer's first stage may go
-  # metastable, so the chain ends on another core_clk flop
+  # metastable, so the chain ends on another core_clk flop. A flop that may
+  # not end the chain moves to the head of its clock's part: a core_clk flop
+  # to just after the flops behind the mux, so that the chain still crosses
+  # from pclk to core_clk only once (the grade's first stitch put one
+  # synchronizer stage ahead of the mux flops, and FLW-0044 stopped it).
   set end [llength $chain_flops]
+  set mux_count [llength $mux_flops]
   while {[is_sync_first_stage [[lindex $chain_flops end] getName]] || ![on_core_clock [lindex $chain_flops end]]} {
-    set chain_flops [linsert [lrange $chain_flops 0 end-1] 0 [lindex $chain_flops end]]
+    set last [lindex $chain_flops end]
+    set head [expr {[on_core_clock $last] ? $mux_count : 0}]
+    set chain_flops [linsert [lrange $chain_flops 0 end-1] $head $last]
     if {[incr end -1] == 0} {
       utl::error FLW 41 "strip $strip has no flop that can end a chain"
     }
