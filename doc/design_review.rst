@@ -250,9 +250,9 @@ The plan of the 1.125 GHz grade (the plan's section Speed grade at 1.125
 GHz) was reviewed on the requirements, the plan and the released flow
 before the grade was built. That review numbers its findings R17 to R21;
 they are given here as G17 to G21 so that they do not clash with the rows
-above. The grade is not signed off yet, so the rows say which of their
-runs have been made (``grade-01`` and ``grade-02``, see the runs table) and
-which wait for the release build.
+above. The grade is signed off in ``grade-03``; the rows name the runs
+and tests that cover each finding (``grade-01`` to ``grade-03``, see the
+runs table).
 
 .. list-table::
    :header-rows: 1
@@ -278,11 +278,13 @@ which wait for the release build.
        ``place_pins``. The configuration's [frozen] table keeps ports,
        pins, pin order and outline against that database.
      - the floorplan check against the footprint on the grade's placed
-       databases (``grade-01``, ``grade-02``, and CI at every landing) and
-       CI's footprint faults; still to run in the release build: the
-       grade's sign-off run (frozen), the footprint written afresh from
-       release 1.2's database, ``scripts/compare_lef.py`` on the two
-       abstracts and ``make grade-faults``
+       databases (``grade-01`` to ``grade-03``, and CI at every landing)
+       and CI's footprint faults; in ``grade-03``: the grade's sign-off run
+       (frozen 4 of 4, 0 changes), the floorplan check on its final
+       database (0 of 18 macros, 0 of 237 pins differ), the footprint
+       written afresh from release 1.2's database, ``scripts/compare_lef.py``
+       on the two abstracts, and ``make grade-faults`` (14 footprint and
+       5 abstract faults, each stopped)
    * - G18
      - The functional SDC wrote the core_rst_n bound, the two scan-link
        bounds and the two APB crossing bounds as 941. Timed at 888 ps
@@ -295,9 +297,14 @@ which wait for the release build.
        its [[mode]] vars. The budget tables and the integration notes give
        the 418 and 508 ps figures.
      - the reset paths at 888 ps in the grade's timing (418 ps budget,
-       121 ps of slack at global route in ``grade-01``); release 1.2's and
-       1.3's databases rebuilt byte for byte in ``grade-01``; still to run:
-       the grade's views and their read-back of the reset arcs
+       121 ps of slack at global route in ``grade-01``; in the sign-off
+       run of ``grade-03`` the worst output setup at SS, cand_tready from
+       its register, has +159.2 ps, so the reset path to it has at least
+       as much, and at TT and FF the reset path is the worst output with
+       +225.5 and +260.3 ps); release 1.2's and 1.3's databases
+       rebuilt byte for byte in ``grade-01`` and ``grade-03``; the grade's
+       views read back in ``grade-03`` (459 func and 454 shift port
+       figures at each corner within 0.01 ps)
    * - G19
      - A clean ``make signoff`` of releases 1.2 and 1.3 took 3 h 9 min,
        and in ``views-01`` it did not finish inside a session, because
@@ -309,7 +316,9 @@ which wait for the release build.
        ``make -j 4``. Release 1.2's build (8 threads) and the grade's (7)
        run side by side, and the ECO follows release 1.2's database.
      - ``grade-01``'s ``make signoff`` (3 h 49 min, the grade's part
-       stopped), and the release build, still to run
+       stopped) and ``grade-03``'s (release 1.2's and 1.3's parts; the
+       grade's stitch stopped and its parts ran beside the make from the
+       mended commit, see the run record)
    * - G20
      - The bench paces full load at 1,062 cycles per event, which at 888
        ps is one event per 943 ns, and the idle script forces 941 ps, so
@@ -322,8 +331,9 @@ which wait for the release build.
        a bench whose events do not come every 990 to 1,000 ns, and the
        limits keep the specification's 1.2 and 4.5 mW.
      - the power script's refusal of a bench paced for the other grade,
-       seen on both benches; still to run: the grade's power report and
-       own idle-ratio check
+       seen on both benches; the grade's power report and own idle-ratio
+       check in ``grade-03`` (11.56%, 1.745 of 15.100 mW at TT, paced at
+       1,125 cycles of 888 ps)
    * - G21
      - The plan put SLVT on every path under 69 ps of slack at 941 ps,
        but each path loses exactly 53 ps, and it called the idle figure
@@ -334,8 +344,8 @@ which wait for the release build.
        32% is the stop, and the idle ratio is measured at the end.
      - the measurement table of the plan (``scripts/grade_measure.tcl`` on
        release 1.3's routed database) and the stage reports' SLVT count
-       in ``grade-01`` and ``grade-02``; still to run: the own SLVT share
-       check on the grade's final database
+       in ``grade-01`` to ``grade-03``, and the own SLVT share check on the
+       grade's final database in ``grade-03`` (4.09%, 2,906 of 71,066)
 
 Reset cases
 -----------

@@ -28,7 +28,12 @@ grid, so either drops into the same chip floorplan. Only the standard
 cells, the clock tree and the routing differ, and so the two abstracts
 differ only in their obstructions (``scripts/compare_lef.py``, run by the
 grade's own checks). The grade's views have the same names and are written
-to ``build/g1125/views`` by ``make grade-views``.
+to ``build/g1125/views`` by ``make grade-views``. In ``grade-03`` they read
+back as release 1.4's do: 139 checks, with the 459 func and 454 shift port
+figures of each corner within 0.01 ps of the routed block. The grade's
+core_clk insertion at SS is 235 ps (release 1.3: 232.6 ps), and its port
+skew 15.1 ps against 44.4 ps. The grade's power at TT is 49.93 mW, of it
+34.77 mW the macros' full-rate estimates (release 1.3: 49.4 mW).
 
 Every budget outside the block is the same in ps at both grades, so the
 inside figures of the core_clk ports shrink by the 53 ps of period. The

@@ -1734,20 +1734,26 @@ the memories do the same accesses per event at both grades, so the
 specification's full-rate macro figures (1.2 mW per bank macro and 4.5 mW
 per weight macro) stand for the drop analysis.
 
-What the levers gave so far (runs ``grade-01`` and ``grade-02``): with
-release 1.2's repair aims the grade left the clock tree at +1.3 ps, and
-global routing lost 53 ps that its repair could not win back, because the
-repaired nets' new routes were longer than the placement estimate and the
-array's operand and product registers sit in clock groups up to 57 ps
-apart. Aiming the repairs after placement and after the tree 50 ps above
-zero slack (``grade_1125/settings.mk``) moved 557 more cells to SLVT by the
-tree stage (3.9% of the cells) and left the tree at +35.5 ps, global route
-at -34.7 ps and detailed route at -26.3 ps before the ECO, against -52.1
-and -38.2 ps. Useful skew has not been used. The layout shows why neither
-closes: with the pins fixed from the start and no region fences, the
-placer spreads the array along the whole south half of the die instead of
-between the weight macros, so the array's clock groups and paths are long.
-The next attempt holds the units to the regions of the Floorplan section.
+What the levers gave (runs ``grade-01`` to ``grade-03``): with release
+1.2's repair aims the grade left the clock tree at +1.3 ps, and global
+routing lost 53 ps that its repair could not win back. Aiming the repairs
+after placement and after the tree 50 ps above zero slack
+(``grade_1125/settings.mk``) moved 557 more cells to SLVT by the tree
+stage and left detailed route at -26.3 ps, and the ECO's rounds lost more
+than they won. The layout showed why: with the pins fixed from the start,
+the placer spread the array along the whole south half of the die instead
+of between the weight macros, and the array's clock came out of global
+routing 50 ps slower and 20 ps wider than release 1.2's. Starting the
+grade's global placement from release 1.2's places of its 10,615 registers
+and clock gates (``flow/place_start_1_2.tsv``) put the array back between
+the weight macros. With the same 50 ps aims, global routing then lost 37
+ps instead of 175 and its repair ended at +29.3 ps, detailed routing left
++31.7 ps, and the sign-off run gave +31.5 ps at SS with 4.09% SLVT cells
+(``grade-03``). Synthesis against 888 ps changed nothing, SLVT on the
+failing cones and the repairs' sizing did the rest, and useful skew was
+not needed. The global route and ECO aims of 30 ps and the incremental ECO
+route of up to 400 cells were set from grade-02, and in grade-03 the ECO
+had no setup to repair.
 
 Verification
 ------------

@@ -7,45 +7,57 @@ lands it and the run that made its figures, and compares those figures
 with the release before. The run records in ``runs/`` give the tool's own
 lines. The targets of the current release are in the README.
 
-Release 1.5 (in progress)
--------------------------
+Release 1.5
+-----------
 
 Release 1.5 adds a second speed grade, the engine at 1.125 GHz (core_clk
 888 ps) with release 1.3's function, implemented from synthesis in its own
 build folder on release 1.2's footprint and signed off with its own
 configuration (``signoff/tau_engine_1125.toml``). Its plan is the plan's
 section Speed grade at 1.125 GHz, and the review of that plan is the
-section Release 1.5 of the design review.
+section Release 1.5 of the design review. Its records are ``grade-01``,
+``grade-02`` and ``grade-03``.
 
-What is in place:
+What it holds:
 
 - Every one-period bound of the functional SDC and the period itself
   follow ``CLOCK_PERIOD``. Release 1.2's and release 1.3's databases came
-  out byte for byte in ``grade-01`` (``final.def`` checksums
-  ``dd9411f4...`` and ``5f9e7028...``).
+  out byte for byte in ``grade-01`` and again in ``grade-03``
+  (``final.def`` checksums ``dd9411f4...`` and ``5f9e7028...``).
 - The grade's floorplan reads the die, the 18 macros and every pin from
   ``flow/footprint_1_2.tsv`` and never places a pin. The own checks compare
   the floorplan and the abstract with release 1.2's, and the configuration
   has a [frozen] table on ports, pins, pin order and outline.
+- The grade's global placement starts from release 1.2's places of its
+  10,615 registers and clock gates (``flow/place_start_1_2.tsv``). The own
+  checks write that file afresh from release 1.2's database and compare.
 - ``make signoff`` builds the three databases side by side and runs each
   sign-off run and each set of own checks as a target of its own.
 - CI adds the grade's lock and design, its flow through scan stitching,
-  ``--early`` on it, its floorplan against the footprint and the footprint
-  faults (17 steps, 1,206 s at 4 threads).
+  ``--early`` on it, its floorplan against the footprint, and the
+  footprint and placement start faults.
 
-What is not done: the grade misses setup at SS. ``grade-01`` (release
-1.2's repair aims) reached -38.2 ps at detailed route and lost its ECO to
-the out-of-memory killer, and ``grade-02`` (placement and tree repairs
-aimed 50 ps higher) reached -26.3 ps at detailed route and -41.3 ps after
-the ECO's three rounds, because each round's route takes back what its
-repair wins. Its layout shows the cause: without fences the array spreads
-along the south half of the die (``runs/grade-02_layout.png``). The third
-attempt, the grade's sign-off run, views and own
-checks, and the clean release build with its ``--release`` runs are still
-to come. In ``grade-01`` the new ``make signoff`` signed release 1.2's
-database off (SIGNOFF PASS, 28 checks) and release 1.3's (SIGNOFF PASS, 29
-checks), each with its own checks 7 of 7, and ``runs/signoff.csv`` came
-out unchanged.
+How the grade closed. The first two attempts missed setup at SS:
+``grade-01`` (release 1.2's repair aims) reached -38.2 ps at detailed
+route, and ``grade-02`` (placement and tree repairs aimed 50 ps higher)
+-26.3 ps, and -41.3 ps after the ECO's three rounds. Its layout showed the
+cause: from fixed pins and no start, the placer spread the MAC array along
+the south half of the die (``runs/grade-02_layout.png``), and the clock
+came out of global routing 50 ps slower and 20 ps wider than release
+1.2's. In ``grade-03`` the placement starts from release 1.2's register
+places, and the array stays between the weight macros
+(``runs/grade-03_layout.png``). Global routing then left +29.3 ps with no
+overflow, detailed routing +31.7 ps, and the ECO had no setup to repair.
+The grade's sign-off run gave SIGNOFF PASS (29 checks, frozen 4 of 4,
+goals 2 of 2) at +31.5 ps of setup at SS, 4.09% SLVT cells and an idle
+ratio of 11.56%, and its own checks passed 10 of 10.
+
+The release build, ``grade-03``, is a fresh clone of ``c508386`` with an
+empty ``build/`` and one ``make signoff THREADS=8``. The grade's scan stitch
+stopped at its own check there (FLW-0044, a synchronizer stage moved ahead
+of the test clock mux's flops); ``0a2fc69`` mended the stitcher, the clone
+was brought to it, and the grade was built from its stitch and signed off
+beside the make, which signed off release 1.2's and 1.3's databases.
 
 Release 1.4
 -----------

@@ -270,3 +270,19 @@ and macros (3,898.5 um² of macros come on top).
      - 0 (router)
      - 10,392 (global route)
      - ``grade-02.rst``
+   * - grade-03
+     - release 1.5's release build, a fresh clone of ``c508386`` by one
+       ``make signoff THREADS=8``, with the grade's placement started from
+       release 1.2's register places: release 1.2's and 1.3's databases
+       byte for byte and SIGNOFF PASS (28 and 29 checks), own checks 7 of 7
+       each; the grade's stitch stopped at FLW-0044 (mended in ``0a2fc69``,
+       the grade built from its stitch beside the make), then SIGNOFF PASS
+       (29 checks) and own checks 10 of 10
+     - +31.5 (grade, sign-off)
+     - 0
+     - +9.2
+     - 0
+     - 0 (router and deck), routing, drc and lvs clean; worst data slew
+       284.6 ps at SS
+     - 10,288
+     - ``grade-03.rst``

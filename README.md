@@ -8,7 +8,7 @@ packet of tau candidates per event. It is built flat on ASAP7 at 1.0625 GHz
 (core_clk 941 ps) with 16 candidate bank macros and 2 weight macros, from
 hand-written SystemVerilog through our own Yosys and OpenROAD scripts.
 A second speed grade at 1.125 GHz (core_clk 888 ps) with release 1.3's
-function on the same footprint is in progress as release 1.5.
+function on the same footprint is signed off as release 1.5.
 
 ![Routed layout of eco-01, cells coloured by unit, the ECO's cells ringed](runs/eco-01_layout.png)
 
@@ -55,19 +55,24 @@ The limits of 304 ps, +10 ps, 50.1 mW and 2,400 hold cells are release
 goals. The design is flat, so sign-off's timing is its flat timing, and the
 SDC sets no `set_max_transition -clock_path`.
 
-### The 1.125 GHz grade (release 1.5, not signed off)
+### The 1.125 GHz grade (release 1.5)
 
 The grade has release 1.3's function on release 1.2's footprint, from its
-own synthesis at 888 ps. Its figures are from development runs.
+own synthesis at 888 ps, with its placement started from release 1.2's
+register places. Figures from `grade-03` (sign-off run and own checks).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Footprint | release 1.2's die, pins and macro places | die, core, 18 macros and 237 pins equal to the footprint file (own floorplan check, CI) | `grade-01`, `grade-02` |
-| Sustained rate | at most 1,125 cycles per event | 768 cycles per event (bench on the RTL, 16 of 16 runs) | bench |
-| Setup, func, SS | no negative slack at 888 ps | not met: -41.4 ps (TNS -68.5) in the flow's final report, no sign-off run yet | `grade-02` |
-| SLVT share | at most 32% of cells | 4.2% (3,022 of 72,202), flow's final report | `grade-02` |
-| Release 1.2 and 1.3 databases | byte for byte with the derived bounds | `final.def` checksums equal to `views-01`'s; SIGNOFF PASS (28 and 29 checks), own checks 7 of 7 each | `grade-01` |
-| CI | about 30 minutes | 17 steps in 1,206 s at 4 threads | CI |
+| Sign-off | SIGNOFF PASS with `signoff/tau_engine_1125.toml` | 29 checks, frozen 4 of 4, goals 2 of 2; own checks 10 of 10 | `grade-03` |
+| Setup, func, SS TT FF | no negative slack at 888 ps | +31.5 ps (TNS 0), +150.2, +194.8 ps | `grade-03` |
+| Hold, func and shift, SS TT FF | no negative slack; hold cells at most 2,400 | func +28.1/+17.1/+9.2, shift +16.1/+11.0/+9.2 ps; 1,113 hold cells | `grade-03` |
+| Data slew; clock slew at TT; port skew | at most 304 ps; 60 ps; 44.4 ps | 284.6 ps at SS; 52.3 ps; 15.1 ps | `grade-03` |
+| SLVT share; idle ratio | at most 32%; at most 15% at TT | 4.09% (2,906 of 71,066); 11.56% (1.745 of 15.100 mW), paced at 1,125 cycles | `grade-03` |
+| Power at TT; static drop | reported; at most 3% a rail | 49.93 mW (34.77 mW macro estimates); 1.62% VDD, 1.69% VSS | `grade-03` |
+| Footprint | release 1.2's die, pins and macro places | 0 of 18 macros and 0 of 237 pins differ; abstracts differ only in obstructions | `grade-03` |
+| Rate, fetch bound, scan | at most 1,125 cycles per event; 4 cycles; 8 chains | 768 cycles per event; 4 cycles; 1,330 and 1,331 flops, all 8 shift | `grade-03` |
+| Views | read back as release 1.4's | 139 checks; every port figure within 0.01 ps | `grade-03` |
+| Releases 1.2 and 1.3 | byte for byte with the derived bounds | `final.def` checksums equal to `views-01`'s; SIGNOFF PASS (28 and 29 checks), own checks 7 of 7 each | `grade-03` |
 
 ## Releases
 
@@ -78,7 +83,7 @@ own synthesis at 888 ps. Its figures are from development runs.
 | 1.2 | `ca5d143` (flow of `31d9248`) | `full-10` | Clock power work (LVT leaf level, counter clock gate), die fixed at its freeze outline, 49.4 mW |
 | 1.3 | `7c1b735` | `eco-03` | Functional ECO, APB answers at every core_clk period from 941 ps to 10 ns (wait limit 16, request tag) |
 | 1.4 | `19219b5` (release runs) | `views-01` | Timing models with early and late data at SS, TT and FF in both modes, read back against the block; layout of 1.3 |
-| 1.5 | not released | `grade-01`, `grade-02` | 1.125 GHz grade on the same footprint; one-period bounds from the period; `make signoff` in parallel parts |
+| 1.5 | not released | `grade-01` to `grade-03` | 1.125 GHz grade on the same footprint, signed off; one-period bounds from the period; `make signoff` in parallel parts |
 
 Each release's story and figures, and the RTL freeze, are in
 `doc/releases.rst`. The views of release 1.4 and how the chip uses them
@@ -89,40 +94,31 @@ are in the integration notes (`doc/integration.rst`).
 Nothing is in `signoff/pending`. Items of releases 1.2 to 1.4 are given in
 full in `doc/releases.rst` and the run records; the short list:
 
-- The grade misses setup at SS: -41.4 ps after two attempts (`grade-01`,
-  `grade-02`). With fixed pins and no fences its MAC array spreads along
-  the whole south half of the die (`runs/grade-02_layout.png`), its clock
-  comes out of global routing 50 ps slower and 20 ps wider than release
-  1.2's, and each ECO route takes back what its repair won. The third
-  attempt (units held to the plan's regions) has not been run.
-- Release 1.5 is not built: its clean `make signoff` from a fresh clone,
-  the grade's sign-off run, views and own checks, and the `--release` runs
-  of all three configurations are still to come.
-- The grade's ECO routes every net again when it changes more than 100
-  cells (145 in `grade-02`, 156 in `grade-01`), about 35 minutes a round.
-- `grade-01` lost the grade's ECO to the out-of-memory killer (two ECOs,
-  a sign-off run and a development route on 47 GB); sign-off runs now
-  take turns, and the new order of `make signoff` has not run yet.
-- The abstract carries no antenna data (the writer writes none, and ASAP7
-  has no antenna rule or area); the cells behind each pin are listed.
-- The timing models hold a pin's capacitance but not its resistance (a
-  BUFx4 clock is up to 6.3 ps late), take inputs at one 15 ps data slew,
-  and are read back at table points with budgets from the clock pin.
-- Release 1.3's worst data slew is 300.2 ps at SS against 304, behind the
-  ECO's NAND2; no ECO step reads the routed slew, and `repair_design` in
-  the ECO does not read the routed SPEF.
-- The goal of 124 rerouted nets was set from `eco-01`'s own figure, the
-  ECO route's retry carries stale markers, `flow/eco_functional.tcl`
-  repeats part of `flow/eco.tcl`, and `make eco-faults` and `make
-  grade-faults` need built databases, so CI does not run them.
-- Power is 0.7 mW under release 1.2's 50.1 mW goal, with the MAC data path
-  untouched. The SRAM clock pins lead the registers by 29.4 ps and take 406
-  hold cells; `u_xbar.u_gate.u_icg_clone9` is the second latest branch.
-- Clock slew at TT is 55.6 ps against 60 ps. Regions are not fenced
-  (R11). A stage run at another `THREADS` places again.
-- Three mutants survive (two caught as planted faults in CI, one
-  equivalent). Macro power and paths rest on typical-only fakeram views
-  and are estimates.
+- Release 1.5's build was not one clean `make signoff`: in `grade-03` the
+  grade's scan stitch stopped at its own check (FLW-0044), `0a2fc69`
+  mended the stitcher, and the grade was built from its stitch and signed
+  off beside the make. A `make signoff` of the final commit from a fresh
+  clone has not run.
+- Two of release 1.2's flow scripts changed for the grade: global
+  placement gained the grade's start (a branch that release 1.2 does not
+  take) and the stitcher the mend above. Release 1.2's and 1.3's
+  databases stayed byte for byte (`grade-03`).
+- The grade's placement rests on release 1.2's register places; regions
+  are still not fenced (R11). Its ECO settings (30 ps aims, incremental
+  route up to 400 cells) were not exercised, as its ECO had no setup to
+  repair.
+- Carried from releases 1.2 to 1.4 (details in `doc/releases.rst`): no
+  antenna data in the abstract (none written, none in ASAP7); timing
+  models without pin resistance (a BUFx4 clock up to 6.3 ps late) and at
+  one 15 ps data slew; release 1.3's worst data slew 300.2 of 304 ps; the
+  goal of 124 rerouted nets set from `eco-01`; `flow/eco_functional.tcl`
+  repeating part of `flow/eco.tcl`; `make eco-faults` and `make
+  grade-faults` outside CI, as they need built databases; 0.7 mW of
+  margin to 50.1 mW; the SRAM clock pins 29.4 ps ahead (406 hold cells);
+  `u_xbar.u_gate.u_icg_clone9` the second latest branch; clock slew 55.6
+  of 60 ps; a stage run at another `THREADS` places again; three
+  surviving mutants (two caught as planted faults in CI, one
+  equivalent); macro power and paths from typical-only fakeram views.
 
 ## Tools
 
@@ -147,10 +143,10 @@ in `$FLOW_HOME`. Only `signoff run` output of SIGNOFF PASS counts as signed off.
     signoff run signoff/tau_engine.toml --only design,bench
 
 Each flow stage reruns only when the digest of its inputs changes, so
-`build/` can be a link to a cache folder. `make signoff` of the two
-released databases took 3 h 9 min in `eco-03`; with the grade beside them
-in `grade-01` it ran 3 h 49 min, the grade's part stopped (`runs/grade-01.rst`).
-`make ci` took 20 minutes at 4 threads with the grade's steps.
+`build/` can be a link to a cache folder. `make signoff` of the three
+databases ran 3 h 32 min in `grade-03`, whose grade was finished beside it
+after a stitch failure, 3 h 37 min in all (`runs/grade-03.rst`). `make ci`
+took 17 minutes at 4 threads (18 steps).
 
 ## Repository
 
