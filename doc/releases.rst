@@ -58,6 +58,12 @@ stopped at its own check there (FLW-0044, a synchronizer stage moved ahead
 of the test clock mux's flops); ``0a2fc69`` mended the stitcher, the clone
 was brought to it, and the grade was built from its stitch and signed off
 beside the make, which signed off release 1.2's and 1.3's databases.
+The release runs at ``fe303b9``, the commit that lands the figures, gave
+SIGNOFF PASS for release 1.2's configuration (29 checks, record 20 of
+20), for the ECO's (30 checks, frozen 7 of 7, goals 6 of 6, record 20 of
+20) and for the grade's (30 checks, frozen 4 of 4, goals 2 of 2, record 20
+of 20). One ``make signoff`` of the final commit from a fresh clone, with
+no step run apart from it, is still to run.
 
 Release 1.4
 -----------

@@ -298,6 +298,31 @@ CI
 grade's flow through scan stitching took 688 s beside the released flow's
 750 s, and the new step, the placement start faults, 4 s.
 
+The release runs
+----------------
+
+At ``fe303b9``, the commit that lands these figures, from a clone of it
+with ``build/`` linked to this build, the three runs side by side at 4
+jobs each (45 min), each with its own ``--out``:
+
+.. code-block:: text
+
+   signoff run signoff/tau_engine.toml -D flow=build/flow --release -j 4 --out build/signoff/release_12
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tau_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/tau_engine_eco.toml -D flow=build/eco -D start=build/flow --release -j 4 --out build/signoff/release_eco
+   PASS  frozen       7 of 7 items passed, 167 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tau_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   signoff run signoff/tau_engine_1125.toml -D flow=build/g1125 -D start=build/flow --release -j 4 --out build/signoff/release_1125
+   PASS  frozen       4 of 4 items passed, 130 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tau_engine_1125: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 What stays open
 ---------------
 
