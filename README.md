@@ -63,7 +63,7 @@ register places. Figures from `grade-03` (sign-off run and own checks).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS with `signoff/tau_engine_1125.toml`, and for releases 1.2 and 1.3 still | 30 checks with `--release` at `fe303b9`, frozen 4 of 4, goals 2 of 2, record 20 of 20; own checks 10 of 10. Releases 1.2 and 1.3: 29 and 30 checks with `--release` | `grade-03` |
+| Sign-off | SIGNOFF PASS with `signoff/tau_engine_1125.toml`, and for releases 1.2 and 1.3 still | 30 checks with `--release` at `fe303b9`, frozen 4 of 4, goals 2 of 2, record 20 of 20; own checks 10 of 10. Releases 1.2 and 1.3 rebuilt byte for byte (`final.def` checksums of `views-01`): 29 and 30 checks with `--release`, own checks 7 of 7 each | `grade-03` |
 | Setup, func, SS TT FF | no negative slack at 888 ps | +31.5 ps (TNS 0), +150.2, +194.8 ps | `grade-03` |
 | Hold, func and shift, SS TT FF | no negative slack; hold cells at most 2,400 | func +28.1/+17.1/+9.2, shift +16.1/+11.0/+9.2 ps; 1,113 hold cells | `grade-03` |
 | Data slew; clock slew at TT; port skew | at most 304 ps; 60 ps; 44.4 ps | 284.6 ps at SS; 52.3 ps; 15.1 ps | `grade-03` |
@@ -72,7 +72,6 @@ register places. Figures from `grade-03` (sign-off run and own checks).
 | Footprint | release 1.2's die, pins and macro places | 0 of 18 macros and 0 of 237 pins differ; abstracts differ only in obstructions | `grade-03` |
 | Rate, fetch bound, scan | at most 1,125 cycles per event; 4 cycles; 8 chains | 768 cycles per event; 4 cycles; 1,330 and 1,331 flops, all 8 shift | `grade-03` |
 | Views | read back as release 1.4's | 139 checks; every port figure within 0.01 ps | `grade-03` |
-| Releases 1.2 and 1.3 | byte for byte with the derived bounds | `final.def` checksums equal to `views-01`'s; SIGNOFF PASS (28 and 29 checks), own checks 7 of 7 each | `grade-03` |
 
 ## Releases
 
@@ -99,14 +98,11 @@ full in `doc/releases.rst` and the run records; the short list:
   mended the stitcher, and the grade was built from its stitch and signed
   off beside the make. A `make signoff` of the final commit from a fresh
   clone has not run.
-- Two of release 1.2's flow scripts changed for the grade: global
-  placement gained the grade's start (a branch that release 1.2 does not
-  take) and the stitcher the mend above. Release 1.2's and 1.3's
-  databases stayed byte for byte (`grade-03`).
-- The grade's placement rests on release 1.2's register places; regions
-  are still not fenced (R11). Its ECO settings (30 ps aims, incremental
-  route up to 400 cells) were not exercised, as its ECO had no setup to
-  repair.
+- Release 1.2's global placement and stitch scripts changed for the
+  grade (a branch release 1.2 does not take, and the mend above); its and
+  1.3's databases stayed byte for byte. The grade's placement rests on
+  release 1.2's register places, not fences (R11), and its ECO settings
+  were not exercised (no setup to repair).
 - Carried from releases 1.2 to 1.4 (details in `doc/releases.rst`): no
   antenna data in the abstract (none written, none in ASAP7); timing
   models without pin resistance (a BUFx4 clock up to 6.3 ps late) and at
