@@ -16,7 +16,7 @@ build folder on release 1.2's footprint and signed off with its own
 configuration (``signoff/tau_engine_1125.toml``). Its plan is the plan's
 section Speed grade at 1.125 GHz, and the review of that plan is the
 section Release 1.5 of the design review. Its records are ``grade-01``,
-``grade-02`` and ``grade-03``.
+``grade-02``, ``grade-03`` and ``build-01``.
 
 What it holds:
 
@@ -62,8 +62,19 @@ The release runs at ``fe303b9``, the commit that lands the figures, gave
 SIGNOFF PASS for release 1.2's configuration (29 checks, record 20 of
 20), for the ECO's (30 checks, frozen 7 of 7, goals 6 of 6, record 20 of
 20) and for the grade's (30 checks, frozen 4 of 4, goals 2 of 2, record 20
-of 20). One ``make signoff`` of the final commit from a fresh clone, with
-no step run apart from it, is still to run.
+of 20).
+
+The clean build followed in ``build-01``: a fresh clone of ``df4850d``,
+``build/`` empty, one ``make signoff THREADS=8`` with no step run apart
+from it. It rebuilt the three databases byte for byte (release 1.2's
+``dd9411f4...``, release 1.3's ``5f9e7028...``, the grade's
+``10e4d548...``, as in ``grade-03``), and every part passed: SIGNOFF PASS
+for release 1.2's configuration (28 checks), the ECO's (29, frozen 7 of 7,
+goals 6 of 6) and the grade's (29, frozen 4 of 4, goals 2 of 2), and the
+own checks 7 of 7, 7 of 7 and 10 of 10. It took 10,799 s (3 h 0 min): the
+three databases and their views were ready after 1 h 52 min, and the three
+sign-off runs, which take turns on one lock, ran from 1 h 13 min to the
+end. ``runs/signoff.csv`` came out unchanged.
 
 Release 1.4
 -----------

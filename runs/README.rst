@@ -286,3 +286,16 @@ and macros (3,898.5 um² of macros come on top).
        284.6 ps at SS
      - 10,288
      - ``grade-03.rst``
+   * - build-01
+     - release 1.5's clean release build, a fresh clone of ``df4850d`` by
+       one ``make signoff THREADS=8`` with no step apart: the three
+       databases byte for byte those of ``grade-03``, SIGNOFF PASS for
+       the three configurations (28, 29 and 29 checks), own checks 7 of 7,
+       7 of 7 and 10 of 10; 10,799 s
+     - +31.5 (grade, sign-off)
+     - 0
+     - +9.2
+     - 0
+     - 0 (router and deck), routing, drc and lvs clean
+     - 10,288
+     - ``build-01.rst``

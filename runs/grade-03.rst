@@ -329,7 +329,8 @@ What stays open
 - The release build was not one clean ``make signoff``: the grade's stitch
   stopped in it, and the grade was built from ``0a2fc69`` in the same clone
   and signed off apart from the make. A ``make signoff`` of the final
-  commit from a fresh clone is still to run.
+  commit from a fresh clone is still to run (it ran later as
+  ``build-01``).
 - Two of release 1.2's flow scripts changed, without changing release
   1.2's result: ``flow/global_place.tcl`` gained the grade's start, a
   branch that release 1.2 does not take, and ``flow/scan_stitch.tcl`` the

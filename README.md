@@ -59,7 +59,9 @@ SDC sets no `set_max_transition -clock_path`.
 
 The grade has release 1.3's function on release 1.2's footprint, from its
 own synthesis at 888 ps, with its placement started from release 1.2's
-register places. Figures from `grade-03` (sign-off run and own checks).
+register places. Figures from `grade-03` (sign-off run and own checks);
+`build-01`, one `make signoff` of `df4850d` from a fresh clone, rebuilt
+the three databases byte for byte and passed all six parts in 3 h 0 min.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -82,7 +84,7 @@ register places. Figures from `grade-03` (sign-off run and own checks).
 | 1.2 | `ca5d143` (flow of `31d9248`) | `full-10` | Clock power work (LVT leaf level, counter clock gate), die fixed at its freeze outline, 49.4 mW |
 | 1.3 | `7c1b735` | `eco-03` | Functional ECO, APB answers at every core_clk period from 941 ps to 10 ns (wait limit 16, request tag) |
 | 1.4 | `19219b5` (release runs) | `views-01` | Timing models with early and late data at SS, TT and FF in both modes, read back against the block; layout of 1.3 |
-| 1.5 | `fe303b9` (release runs) | `grade-03` | 1.125 GHz grade on the same footprint; one-period bounds from the period; `make signoff` in parallel parts |
+| 1.5 | `fe303b9` (release runs) | `grade-03`, `build-01` | 1.125 GHz grade on the same footprint; one-period bounds from the period; `make signoff` in parallel parts |
 
 Each release's story and figures, and the RTL freeze, are in
 `doc/releases.rst`. The views of release 1.4 and how the chip uses them
@@ -93,16 +95,12 @@ are in the integration notes (`doc/integration.rst`).
 Nothing is in `signoff/pending`. Items of releases 1.2 to 1.4 are given in
 full in `doc/releases.rst` and the run records; the short list:
 
-- Release 1.5's build was not one clean `make signoff`: in `grade-03` the
-  grade's scan stitch stopped at its own check (FLW-0044), `0a2fc69`
-  mended the stitcher, and the grade was built from its stitch and signed
-  off beside the make. A `make signoff` of the final commit from a fresh
-  clone has not run.
 - Release 1.2's global placement and stitch scripts changed for the
-  grade (a branch release 1.2 does not take, and the mend above); its and
-  1.3's databases stayed byte for byte. The grade's placement rests on
+  grade (a branch release 1.2 does not take, and the stitch mend of
+  `0a2fc69`); its and 1.3's databases stayed byte for byte. The grade's placement rests on
   release 1.2's register places, not fences (R11), and its ECO settings
-  were not exercised (no setup to repair).
+  were not exercised (no setup to repair). `make signoff` runs the three
+  sign-off runs one at a time (a memory guard), 1 h 47 min of its 3 h.
 - Carried from releases 1.2 to 1.4 (details in `doc/releases.rst`): no
   antenna data in the abstract (none written, none in ASAP7); timing
   models without pin resistance (a BUFx4 clock up to 6.3 ps late) and at
@@ -140,8 +138,8 @@ in `$FLOW_HOME`. Only `signoff run` output of SIGNOFF PASS counts as signed off.
 
 Each flow stage reruns only when the digest of its inputs changes, so
 `build/` can be a link to a cache folder. `make signoff` of the three
-databases ran 3 h 32 min in `grade-03`, whose grade was finished beside it
-after a stitch failure, 3 h 37 min in all (`runs/grade-03.rst`). `make ci`
+databases, from a fresh clone with an empty `build/`, ran 3 h 0 min at 8
+threads (`runs/build-01.rst`). `make ci`
 took 17 minutes at 4 threads (18 steps).
 
 ## Repository
