@@ -318,7 +318,9 @@ runs table).
      - ``grade-01``'s ``make signoff`` (3 h 49 min, the grade's part
        stopped) and ``grade-03``'s (release 1.2's and 1.3's parts; the
        grade's stitch stopped and its parts ran beside the make from the
-       mended commit, see the run record)
+       mended commit, see the run record); ``build-01``, one clean ``make
+       signoff`` of all three configurations, every part passing in 3 h 0
+       min (the three sign-off runs take turns, 1 h 47 min of it)
    * - G20
      - The bench paces full load at 1,062 cycles per event, which at 888
        ps is one event per 943 ns, and the idle script forces 941 ps, so

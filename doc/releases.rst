@@ -74,7 +74,11 @@ goals 6 of 6) and the grade's (29, frozen 4 of 4, goals 2 of 2), and the
 own checks 7 of 7, 7 of 7 and 10 of 10. It took 10,799 s (3 h 0 min): the
 three databases and their views were ready after 1 h 52 min, and the three
 sign-off runs, which take turns on one lock, ran from 1 h 13 min to the
-end. ``runs/signoff.csv`` came out unchanged.
+end. ``runs/signoff.csv`` came out unchanged. The release runs at
+``ee2ac57``, the commit that lands that build's figures, gave SIGNOFF PASS
+again for release 1.2's configuration (29 checks, record 20 of 20), the
+ECO's (30, frozen 7 of 7, goals 6 of 6, record 20 of 20) and the grade's
+(30, frozen 4 of 4, goals 2 of 2, record 20 of 20).
 
 Release 1.4
 -----------

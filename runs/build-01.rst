@@ -138,6 +138,32 @@ the four and a half hours that the issue allows, and 32 min less than
 run and CI. Memory stayed under 24 GB used of 47 GB (sampled during
 detailed routing of both databases).
 
+The release runs
+----------------
+
+At ``ee2ac57``, the commit that lands these figures, from a clone of it
+with ``build/`` linked to this build, the three runs side by side at 4
+jobs each (36 min), each with its own ``--out``:
+
+.. code-block:: text
+
+   signoff run signoff/tau_engine.toml -D flow=build/flow --release -j 4 --out build/signoff/release_12
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tau_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/tau_engine_eco.toml -D flow=build/eco -D start=build/flow --release -j 4 --out build/signoff/release_eco
+   PASS  frozen       7 of 7 items passed, 195 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tau_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   signoff run signoff/tau_engine_1125.toml -D flow=build/g1125 -D start=build/flow --release -j 4 --out build/signoff/release_1125
+   PASS  frozen       4 of 4 items passed, 137 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tau_engine_1125: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 What stays open
 ---------------
 

@@ -65,7 +65,7 @@ the three databases byte for byte and passed all six parts in 3 h 0 min.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS with `signoff/tau_engine_1125.toml`, and for releases 1.2 and 1.3 still | 30 checks with `--release` at `fe303b9`, frozen 4 of 4, goals 2 of 2, record 20 of 20; own checks 10 of 10. Releases 1.2 and 1.3 rebuilt byte for byte (`final.def` checksums of `views-01`): 29 and 30 checks with `--release`, own checks 7 of 7 each | `grade-03` |
+| Sign-off | SIGNOFF PASS with `signoff/tau_engine_1125.toml`, and for releases 1.2 and 1.3 still | 30 checks with `--release` at `ee2ac57`, frozen 4 of 4, goals 2 of 2, record 20 of 20; own checks 10 of 10. Releases 1.2 and 1.3 rebuilt byte for byte (`final.def` checksums of `views-01`): 29 and 30 checks with `--release`, own checks 7 of 7 each | `build-01` |
 | Setup, func, SS TT FF | no negative slack at 888 ps | +31.5 ps (TNS 0), +150.2, +194.8 ps | `grade-03` |
 | Hold, func and shift, SS TT FF | no negative slack; hold cells at most 2,400 | func +28.1/+17.1/+9.2, shift +16.1/+11.0/+9.2 ps; 1,113 hold cells | `grade-03` |
 | Data slew; clock slew at TT; port skew | at most 304 ps; 60 ps; 44.4 ps | 284.6 ps at SS; 52.3 ps; 15.1 ps | `grade-03` |
@@ -84,7 +84,7 @@ the three databases byte for byte and passed all six parts in 3 h 0 min.
 | 1.2 | `ca5d143` (flow of `31d9248`) | `full-10` | Clock power work (LVT leaf level, counter clock gate), die fixed at its freeze outline, 49.4 mW |
 | 1.3 | `7c1b735` | `eco-03` | Functional ECO, APB answers at every core_clk period from 941 ps to 10 ns (wait limit 16, request tag) |
 | 1.4 | `19219b5` (release runs) | `views-01` | Timing models with early and late data at SS, TT and FF in both modes, read back against the block; layout of 1.3 |
-| 1.5 | `fe303b9` (release runs) | `grade-03`, `build-01` | 1.125 GHz grade on the same footprint; one-period bounds from the period; `make signoff` in parallel parts |
+| 1.5 | `ee2ac57` (release runs) | `grade-03`, `build-01` | 1.125 GHz grade on the same footprint; one-period bounds from the period; `make signoff` in parallel parts |
 
 Each release's story and figures, and the RTL freeze, are in
 `doc/releases.rst`. The views of release 1.4 and how the chip uses them
