@@ -164,7 +164,7 @@ bits read 0 and ignore writes.
      - ID
      - RO
      - 0x54415501
-     - engine identifier
+     - engine identifier, 0x54415502 in the metal revision (see Revisions)
    * - 0x004
      - CTRL
      - RW
@@ -503,3 +503,35 @@ The answer to the abandoned request would then complete the master's next
 transfer with the wrong data.
 
 apb_pready is low while presetn is asserted.
+
+
+Revisions
+---------
+
+Every revision has the ports, timing and register map above. Two things
+differ between them, and software tells them apart by the ID register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ID
+     - Seed candidates (pt at or above SEED_PT_MIN)
+   * - release 1.2
+     - 0x54415501
+     - charged hadron (pid 0), photon (pid 3)
+   * - release 1.3, the 1.125 GHz grade (release 1.5), the spare base
+       (release 1.6)
+     - 0x54415501
+     - charged hadron (pid 0), photon (pid 3)
+   * - metal revision of the spare base (release 1.6)
+     - 0x54415502
+     - charged hadron (pid 0), electron (pid 1), photon (pid 3)
+
+In the metal revision a tau whose leading charged pion the particle-flow
+step labels an electron still gets a seed. The constituents, the features
+and the tie rule of the seed list are the same in every revision, and an
+electron that is a seed is also a constituent of any other seed whose cone
+holds it. Release 1.3 changed only the APB wait limit, which the
+engineering change document describes.
+

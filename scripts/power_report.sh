@@ -30,6 +30,10 @@ done
 [[ ${CLOCK_PERIOD:-} =~ ^[1-9][0-9]*$ ]] || fail "CLOCK_PERIOD must be core_clk's period in ps, not '${CLOCK_PERIOD:-}'"
 period_ns=$(printf '%d.%03d' $((CLOCK_PERIOD / 1000)) $((CLOCK_PERIOD % 1000)))
 plusargs=(+verilator+seed+1 +test=workload +period_ns=$period_ns)
+# A revision with its own generated cases (CASES) runs the workload on them
+if [ -n "${CASES:-}" ]; then
+  plusargs+=("+cases=$CASES")
+fi
 
 # The bench paces the full-load window by its own EVENT_PERIOD, whatever the
 # period. A bench written for another speed grade is refused, since its

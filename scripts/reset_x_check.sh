@@ -2,7 +2,8 @@
 # Four-state reset run of tau_engine on Icarus Verilog
 set -u
 
-# RTL_ROOT points the run at another copy of the design.json files
+# RTL_ROOT points the run at another copy of the design.json files, and
+# RESET_X_BENCH at another copy of the bench
 root=${RTL_ROOT:-.}
 build=${BUILD_DIR:-build/reset_x}
 outputs="cand_tready tau_tvalid tau_tlast apb_pready apb_pslverr scan_out"
@@ -21,7 +22,7 @@ if ! files=$(python3 -c 'import json; print("\n".join(json.load(open("design.jso
   echo "RESET_X FAIL"
   exit 1
 fi
-sources=(tb/tau_reset_x_tb.sv tb/models/*.sv)
+sources=("${RESET_X_BENCH:-tb/tau_reset_x_tb.sv}" tb/models/*.sv)
 for file in $files; do
   if [ ! -f "$root/$file" ]; then
     echo "FAIL reset_x: $root/$file is missing"
