@@ -8,13 +8,19 @@ include flow/settings.mk
 ifneq ($(GRADE),)
 include grade_$(GRADE)/settings.mk
 endif
+# The spare base's own settings (SPARE=1: spare/settings.mk)
+ifneq ($(SPARE),)
+include spare/settings.mk
+endif
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 FOOTPRINT ?=
 # Release 1.2's placement of its named cells, where a grade's global
 # placement starts (scripts/place_start.tcl); empty for release 1.2
 PLACE_START ?=
-# The bench whose workload gives the power report's activity
+# The bench whose workload gives the power report's activity, and the
+# cases it reads where a revision has its own
 BENCH ?= tb/tau_engine_tb.sv
+CASES ?=
 
 FLOW_DIR ?= build/flow
 REPORT_DIR = $(FLOW_DIR)/reports
@@ -26,6 +32,7 @@ export SYNTH_LIBS SYNTH_SEQ_LIB SYNTH_ARGS DONT_USE CLOCK_PERIOD ABC_DRIVER ABC_
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_WIDTH MACRO_HALO TAP_CELL TAP_DISTANCE SIGNAL_LAYERS CLOCK_LAYERS
 export CLOCK_GROUP_SIZE CLOCK_GROUP_SPAN CLOCK_GROUP_BUFFER SCAN_CHAINS SCAN_BALANCE_PCT PLACE_DENSITY CELL_PADDING SETUP_MARGIN REPAIR_MAX_UTILIZATION SLVT_MAX_PCT
 export ECO_REGISTERS ECO_NEW_SCOPE ECO_CLOCKS
+export CASES SCAN_EXCLUDE SPARE_MIX SPARE_PITCH SPARE_REACH SPARE_TIE_FANOUT SPARE_PREFIX SPARE_ISLANDS SPARE_SHARE_MAX
 export SDC_SHIFT CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_LEAF_BUFFER CLOCK_LEAF_SIZE CLOCK_LEAF_SPAN CLOCK_LEAF_MASTERS CLOCK_BALANCE_PERCENTILE \
   CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_BUFFER CLOCK_BALANCE_PASSES CLOCK_GATE_CELL HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN \
   HOLD_MAX_BUFFER_PCT HOLD_CELLS ROUTING_ADJUSTMENT DETAIL_ROUTE_ITERATIONS FILL_CELLS RCX_RULES TYPICAL_LIBS FLOW_HOME \
@@ -37,8 +44,10 @@ PLACE_SETTINGS := $(SYNTH_SETTINGS) SDC_FUNC THREADS CORE_UTILIZATION CORE_ASPEC
   TAP_DISTANCE SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS SCAN_BALANCE_PCT PLACE_DENSITY CELL_PADDING \
   SETUP_MARGIN REPAIR_MAX_UTILIZATION SLVT_MAX_PCT
 # The clock groups are made at scan stitching
-STITCH_SETTINGS := $(PLACE_SETTINGS) CLOCK_GROUP_SIZE CLOCK_GROUP_SPAN CLOCK_GROUP_BUFFER
-ROUTE_SETTINGS := $(STITCH_SETTINGS) SDC_SHIFT CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_LEAF_BUFFER CLOCK_LEAF_SIZE CLOCK_LEAF_SPAN CLOCK_LEAF_MASTERS \
+STITCH_SETTINGS := $(PLACE_SETTINGS) CLOCK_GROUP_SIZE CLOCK_GROUP_SPAN CLOCK_GROUP_BUFFER SCAN_EXCLUDE
+# The spare islands are made in detailed placement
+PLACED_SETTINGS := $(STITCH_SETTINGS) SPARE_MIX SPARE_PITCH SPARE_REACH SPARE_TIE_FANOUT SPARE_PREFIX
+ROUTE_SETTINGS := $(PLACED_SETTINGS) SDC_SHIFT CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_LEAF_BUFFER CLOCK_LEAF_SIZE CLOCK_LEAF_SPAN CLOCK_LEAF_MASTERS \
   CLOCK_BALANCE_PERCENTILE CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_BUFFER CLOCK_BALANCE_PASSES CLOCK_GATE_CELL HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN HOLD_MAX_BUFFER_PCT HOLD_CELLS ROUTING_ADJUSTMENT \
   DETAIL_ROUTE_ITERATIONS FILL_CELLS
 ECO_SETTINGS := $(ROUTE_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_REPAIR ECO_FUNC_ROUNDS ECO_ACCESS_RETRIES ECO_INCREMENTAL_CELLS ECO_SHIFT_GUARD
@@ -89,7 +98,7 @@ repair: scan_stitch
 	  -- $(OPENROAD) flow/repair.tcl
 
 detail_place: repair
-	@$(call digest,$(STITCH_SETTINGS)) $(STAGE) 8_detail_place $(FLOW_DIR)/8_detail_place.odb flow/detail_place.tcl $(PLACE_INPUTS) \
+	@$(call digest,$(PLACED_SETTINGS)) $(STAGE) 8_detail_place $(FLOW_DIR)/8_detail_place.odb flow/detail_place.tcl flow/spares.tcl $(PLACE_INPUTS) \
 	  $(FLOW_DIR)/7_repair.odb -- $(OPENROAD) flow/detail_place.tcl
 
 place: detail_place
@@ -142,36 +151,43 @@ views: gds
 views-only:
 	@$(call digest,$(ROUTE_SETTINGS)) $(STAGE) 16_views $(FLOW_DIR)/views/views.rpt flow/views.sh flow/views.tcl flow/timing_model.tcl \
 	  scripts/check_views.sh scripts/check_views_common.tcl scripts/check_views_macro.tcl scripts/check_views_model.tcl scripts/check_views_netlist.tcl scripts/check_views_gds.py \
-	  scripts/pin_antenna.tcl scripts/power_report.sh scripts/power_report.tcl scripts/power_design.tcl $(ROUTE_INPUTS) $(TYPICAL_LIBS) $(DESIGN_JSON) $(RTL_FILES) \
-	  $(BENCH) tb/models/fakeram_32x46.sv tb/models/fakeram_256x128.sv $(wildcard tests/cases/*.hex) \
+	  scripts/pin_antenna.tcl flow/spares.tcl flow/spare_view.tcl scripts/power_report.sh scripts/power_report.tcl scripts/power_design.tcl $(ROUTE_INPUTS) $(TYPICAL_LIBS) $(DESIGN_JSON) $(RTL_FILES) \
+	  $(BENCH) tb/models/fakeram_32x46.sv tb/models/fakeram_256x128.sv $(wildcard tests/cases/*.hex) $(if $(CASES),$(wildcard $(CASES)/*.hex)) \
 	  $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds -- bash flow/views.sh
 
-# Everything from a clean checkout to GDS for the three configurations,
-# each signed off and given the project's own checks: release 1.2's
-# database, release 1.3's ECO on it, and the 1.125 GHz grade. Each sign-off
-# run and each set of own checks is a target of its own that starts once its
-# database has its views, so release 1.2's build (THREADS) and the grade's
-# (GRADE_THREADS) run side by side and the ECO follows release 1.2's
-# database. Every part always runs; any one failing fails the target, and
-# each part's verdict is in build/signoff/PART.status. Memory sets the
-# overlap: an ECO or detailed route takes up to 15 GB and a sign-off run at
-# four jobs about as much, and grade-01 lost the grade's ECO to the kernel's
-# out-of-memory killer with four such sessions at once on 47 GB. So the
-# sign-off runs take turns (SIGNOFF_LOCK), and release 1.2's parts wait for
-# release 1.3's ECO.
+# Everything from a clean checkout to GDS for the five databases, each
+# signed off and given the project's own checks: release 1.2's database,
+# release 1.3's ECO on it, the 1.125 GHz grade, the spare base and its metal
+# revision. Each sign-off run and each set of own checks is a target of its
+# own that starts once its database has its views, so release 1.2's build
+# (THREADS) and the grade's (GRADE_THREADS) run side by side, the ECO
+# follows release 1.2's database, the spare base (SPARE_THREADS) the
+# grade's, and the metal revision the spare base. Every part always runs;
+# any one failing fails the target, and each part's verdict is in
+# build/signoff/PART.status. Memory sets the overlap: an ECO or detailed
+# route takes up to 15 GB and a sign-off run at four jobs about as much, and
+# grade-01 lost the grade's ECO to the kernel's out-of-memory killer with
+# four such sessions at once on 47 GB. So two full builds route at most,
+# two sign-off runs overlap only with memory to spare, and release 1.2's
+# parts wait for release 1.3's ECO.
 SIGNOFF_THREADS ?= 4
-SIGNOFF_PARTS := signoff-1.2 own-1.2 signoff-eco own-eco signoff-1125 own-1125
+SIGNOFF_PARTS := signoff-1.2 own-1.2 signoff-eco own-eco signoff-1125 own-1125 signoff-spare own-spare signoff-metal own-metal
 signoff:
 	@mkdir -p build/signoff
 	@start=$$SECONDS; status=0; \
-	$(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_PARTS) || status=1; \
+	$(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_PARTS) SPARE_AFTER=grade-gds || status=1; \
 	for part in $(SIGNOFF_PARTS); do \
 	  printf '%-14s %s\n' $$part "$$(cat build/signoff/$$part.status 2>/dev/null || echo 'not run')"; \
 	done; \
 	echo "make signoff: $$((SECONDS - start)) s"; \
 	exit $$status
 
-SIGNOFF_LOCK := build/signoff/.run.lock
+# At most two sign-off runs at once (scripts/signoff_slot.sh). The second
+# starts only while the machine has the peak of one run free: 14,826 MiB
+# for the spare base's run at four jobs (spare-01, scripts/peak_memory.sh).
+SIGNOFF_SLOTS ?= 2
+SIGNOFF_PEAK_MB := 15000
+SIGNOFF_SLOT := bash scripts/signoff_slot.sh build/signoff $(SIGNOFF_SLOTS) $(SIGNOFF_PEAK_MB)
 
 # One part: its command, its log and its verdict
 part_run = @mkdir -p build/signoff; rm -f build/signoff/$@.status; start=$$SECONDS; \
@@ -181,13 +197,13 @@ part_run = @mkdir -p build/signoff; rm -f build/signoff/$@.status; start=$$SECON
 
 .PHONY: signoff $(SIGNOFF_PARTS)
 signoff-1.2: views eco-layout
-	$(call part_run,flock $(SIGNOFF_LOCK) signoff run signoff/tau_engine.toml -D flow=$(FLOW_DIR) --record -j $(SIGNOFF_THREADS))
+	$(call part_run,$(SIGNOFF_SLOT) signoff run signoff/tau_engine.toml -D flow=$(FLOW_DIR) --record -j $(SIGNOFF_THREADS))
 
 own-1.2: views eco-layout
 	$(call part_run,env FLOW_DIR=$(FLOW_DIR) THREADS=$(SIGNOFF_THREADS) bash scripts/own_checks.sh)
 
 signoff-eco: eco-views
-	$(call part_run,flock $(SIGNOFF_LOCK) signoff run signoff/tau_engine_eco.toml -D flow=$(ECO_DIR) -D start=$(FLOW_DIR) --record -j $(SIGNOFF_THREADS))
+	$(call part_run,$(SIGNOFF_SLOT) signoff run signoff/tau_engine_eco.toml -D flow=$(ECO_DIR) -D start=$(FLOW_DIR) --record -j $(SIGNOFF_THREADS))
 
 own-eco: eco-views
 	$(call part_run,env FLOW_DIR=$(ECO_DIR) OUT_DIR=build/own_checks_eco RTL_ROOT=$(ECO_DIR)/src SCAN_ODB=$(FLOW_DIR)/4_scan_swap.odb \
@@ -195,11 +211,23 @@ own-eco: eco-views
 
 # The grade's frozen table reads release 1.2's global placement
 signoff-1125: grade-views global_place
-	$(call part_run,flock $(SIGNOFF_LOCK) signoff run signoff/tau_engine_1125.toml -D flow=$(GRADE_DIR) -D start=$(FLOW_DIR) --record -j $(SIGNOFF_THREADS))
+	$(call part_run,$(SIGNOFF_SLOT) signoff run signoff/tau_engine_1125.toml -D flow=$(GRADE_DIR) -D start=$(FLOW_DIR) --record -j $(SIGNOFF_THREADS))
 
 # The grade's abstract is compared with release 1.2's
 own-1125: grade-views global_place views
 	$(call part_run,$(GRADE_MAKE) grade-own-checks)
+
+signoff-spare: spare-views global_place
+	$(call part_run,$(SIGNOFF_SLOT) signoff run signoff/tau_engine_spare.toml -D flow=$(SPARE_DIR) -D start=$(FLOW_DIR) --record -j $(SIGNOFF_THREADS))
+
+own-spare: spare-views global_place views
+	$(call part_run,$(SPARE_MAKE) spare-own-checks)
+
+signoff-metal: metal-views
+	$(call part_run,$(SIGNOFF_SLOT) signoff run signoff/tau_engine_metal.toml -D flow=$(METAL_DIR) -D start=$(SPARE_DIR) --record -j $(SIGNOFF_THREADS))
+
+own-metal: metal-views global_place views
+	$(call part_run,$(METAL_MAKE) metal-own-checks)
 
 # A flow script or command on the current checkpoints, without the stage bookkeeping
 flow-script:
@@ -214,11 +242,17 @@ flow-selftest: scan_stitch
 
 # Pictures of the floorplan, the placed design and, once there is one, the final layout
 IMAGE_STAGES = 2_floorplan 8_detail_place $(if $(wildcard $(FLOW_DIR)/final.odb),final)
+# The spare islands, where there are spares (the final layout's from its
+# spare map view), and cells to ring
+IMAGE_ISLANDS = $(if $(SPARE_MIX),$$([ $$stage = final ] && echo $(FLOW_DIR)/views/$(TOP)_spares.tsv || echo $(REPORT_DIR)/8_detail_place.spares.tsv))
+IMAGE_MARK ?=
+IMAGE_MARK_LABEL ?=
 images: detail_place
 	@mkdir -p $(FLOW_DIR)/images
 	@for stage in $(IMAGE_STAGES); do \
 	  IMAGE_ODB=$(FLOW_DIR)/$$stage.odb IMAGE_TSV=$(FLOW_DIR)/images/$$stage.tsv \
 	    $(OPENROAD) scripts/layout_dump.tcl > $(FLOW_DIR)/logs/image_$$stage.log 2>&1 && \
+	  ISLANDS=$(IMAGE_ISLANDS) MARK=$(IMAGE_MARK) MARK_LABEL="$(IMAGE_MARK_LABEL)" \
 	  $${PYTHON_EXE:-python3} scripts/layout_image.py $(FLOW_DIR)/images/$$stage.tsv $(REPORT_DIR)/1_units.tsv \
 	    $(FLOW_DIR)/images/$$stage.png >> $(FLOW_DIR)/logs/image_$$stage.log 2>&1 || \
 	    { echo "images: $$stage failed, see $(FLOW_DIR)/logs/image_$$stage.log"; exit 1; }; \
@@ -316,3 +350,105 @@ grade-faults: grade-views views
 # The grade's own checks, run inside GRADE_MAKE so that they see its settings
 grade-own-checks:
 	env OUT_DIR=build/own_checks_1125 RTL_ROOT=$(GRADE_DIR)/src THREADS=$(SIGNOFF_THREADS) bash scripts/own_checks.sh
+
+# Release 1.6, part 1: the spare base. Release 1.3's function (the RTL and
+# bench with eco/'s patches, and spare/tb.patch, which leaves the spare
+# flops out of the scan shift set-up) implemented from synthesis in its own
+# folder at its own pinned thread count on release 1.2's footprint with the
+# grade's machinery, and islands of spare cells made in detailed placement
+# (flow/spares.tcl). Every stage is release 1.2's, with spare/settings.mk's
+# settings.
+SPARE_DIR ?= build/spare
+SPARE_THREADS := 7
+SPARE_MAKE = $(MAKE) --no-print-directory SPARE=1 FLOW_DIR=$(SPARE_DIR) THREADS=$(SPARE_THREADS) \
+  DESIGN_JSON=spare/design.json
+
+.PHONY: spare-src spare-own-checks
+# In make signoff the spare base starts once the grade's database is
+# routed (SPARE_AFTER), so that no more than two full builds route at once
+SPARE_AFTER ?=
+spare-src: | $(SPARE_AFTER)
+	@FLOW_DIR=$(SPARE_DIR) REPORT_DIR=$(SPARE_DIR)/reports STAGE_SETTINGS= $(STAGE) 40_spare_src $(SPARE_DIR)/src/patched.txt \
+	  scripts/grade_src.sh scripts/eco_src.sh spare/tb.patch $(ECO_SRC_INPUTS) -- bash scripts/grade_src.sh $(SPARE_DIR)/src spare/tb.patch
+
+# Any stage of the spare base: make spare-place, spare-global_route, spare-views
+spare-%: spare-src
+	@$(SPARE_MAKE) $*
+
+# The spare base's own checks, run inside SPARE_MAKE so that they see its settings
+spare-own-checks:
+	env OUT_DIR=build/own_checks_spare RTL_ROOT=$(SPARE_DIR)/src SCAN_SETUP=$(SPARE_DIR)/src/tb/scan_shift_setup.py \
+	  SPARES_ODB=$(SPARE_DIR)/final.odb THREADS=$(SIGNOFF_THREADS) bash scripts/own_checks.sh
+
+# The spare map held to the plan, and the planted faults of that check and
+# of the spare mapping, on the spare base's placed database; the dry run of
+# release 1.3's change on its spares
+SPARE_ODB ?= $(SPARE_DIR)/8_detail_place.odb
+FAULT_DIR ?= $(SPARE_DIR)/faults/$@
+.PHONY: spare-map-check spare-faults spare-map-faults spare-dry-run
+spare-map-check: spare-src
+	@$(SPARE_MAKE) flow-command COMMAND='env ODB=$(SPARE_ODB) openroad -no_init -no_splash -exit scripts/check_spares.tcl'
+
+spare-faults: spare-src
+	@$(SPARE_MAKE) flow-command COMMAND='env ODB=$(SPARE_ODB) BUILD_DIR=$(FAULT_DIR) THREADS=4 bash scripts/tests/spare_faults.sh'
+
+spare-map-faults: spare-src
+	@$(SPARE_MAKE) flow-command COMMAND='env ODB=$(SPARE_ODB) BUILD_DIR=$(FAULT_DIR) THREADS=4 bash scripts/tests/spare_map_faults.sh'
+
+spare-dry-run: spare-src
+	@$(SPARE_MAKE) flow-command COMMAND='env ODB=$(SPARE_ODB) ECO_PATCH=$(ECO_DIR)/eco_patch.json ECO_ODB=$(ECO_DIR)/final.odb \
+	  openroad -no_init -no_splash -exit scripts/spare_dry_run.tcl'
+
+# Release 1.6, part 2: the metal revision on the spare base's final
+# database. The RTL, model, cases and bench with metal/'s patches are copies
+# under METAL_DIR (scripts/metal_src.sh), and their synthesis with the
+# frozen settings is the reference for equivalence. The patch itself is
+# metal/netlist.patch, written by hand on the spare base's netlist and
+# mapped on its spares (flow/spare_map.tcl); only the changed nets are
+# routed (flow/metal.sh).
+METAL_DIR ?= build/metal
+METAL_THREADS := 4
+METAL_MAKE = $(MAKE) --no-print-directory SPARE=1 FLOW_DIR=$(METAL_DIR) THREADS=$(METAL_THREADS) \
+  DESIGN_JSON=metal/design.json BENCH=$(METAL_DIR)/src/tb/tau_engine_tb.sv CASES=$(METAL_DIR)/src/tests/cases
+
+.PHONY: metal-src metal-synth metal-layout metal-gds metal-views metal-own-checks
+metal-src:
+	@FLOW_DIR=$(METAL_DIR) REPORT_DIR=$(METAL_DIR)/reports STAGE_SETTINGS= $(STAGE) 50_metal_src $(METAL_DIR)/src/patched.txt \
+	  scripts/metal_src.sh scripts/grade_src.sh scripts/eco_src.sh spare/tb.patch metal/rtl.patch metal/tb.patch metal/model.patch $(ECO_SRC_INPUTS) \
+	  $(wildcard model/*.py) $(wildcard tests/cases/*) -- bash scripts/metal_src.sh $(METAL_DIR)/src
+
+metal-synth: metal-src
+	@$(METAL_MAKE) synth
+
+metal-layout: metal-synth spare-views
+	@$(METAL_MAKE) metal-layout-only
+
+.PHONY: metal-layout-only
+metal-layout-only:
+	@$(call digest,$(ECO_SETTINGS)) $(STAGE) 51_metal $(FLOW_DIR)/final.odb flow/metal.sh flow/metal.tcl flow/metal_route.tcl \
+	  flow/spare_map.tcl flow/eco.tcl scripts/def_splice.py metal/netlist.patch $(ROUTE_INPUTS) $(SPARE_DIR)/final.odb \
+	  -- env METAL_START_DIR=$(SPARE_DIR) METAL_PATCH=metal/netlist.patch bash flow/metal.sh
+
+metal-gds: metal-layout
+	@$(METAL_MAKE) gds-only
+
+metal-views: metal-gds
+	@$(METAL_MAKE) views-only
+
+# The metal revision's layout with the islands and the spares it uses ringed
+.PHONY: metal-image
+metal-image: metal-layout
+	@mkdir -p $(METAL_DIR)/images
+	@IMAGE_ODB=$(METAL_DIR)/final.odb IMAGE_TSV=$(METAL_DIR)/images/final.tsv $(OPENROAD) scripts/layout_dump.tcl \
+	  > $(METAL_DIR)/images/final.log 2>&1 || { echo "metal-image: see $(METAL_DIR)/images/final.log"; exit 1; }
+	@awk -F'\t' '!/^#/ && $$1 != "gate" { print $$3 }' $(METAL_DIR)/reports/31_metal_map.tsv > $(METAL_DIR)/images/spares_used.txt
+	@ISLANDS=$(SPARE_DIR)/views/$(TOP)_spares.tsv MARK=$(METAL_DIR)/images/spares_used.txt MARK_LABEL="spares used, ringed" MARK_RING=5 \
+	  $${PYTHON_EXE:-python3} scripts/layout_image.py $(METAL_DIR)/images/final.tsv $(SPARE_DIR)/reports/1_units.tsv \
+	  $(METAL_DIR)/images/final.png >> $(METAL_DIR)/images/final.log 2>&1 || { echo "metal-image: see $(METAL_DIR)/images/final.log"; exit 1; }
+	@echo $(METAL_DIR)/images/final.png
+
+# The metal revision's own checks, run inside METAL_MAKE so that they see its settings
+metal-own-checks:
+	env OUT_DIR=build/own_checks_metal RTL_ROOT=$(METAL_DIR)/src SCAN_SETUP=$(METAL_DIR)/src/tb/scan_shift_setup.py \
+	  RESET_X_BENCH=$(METAL_DIR)/src/tb/tau_reset_x_tb.sv SCAN_ODB=$(SPARE_DIR)/4_scan_swap.odb \
+	  THREADS=$(SIGNOFF_THREADS) bash scripts/own_checks.sh

@@ -254,6 +254,8 @@ proc check_constraints {} {
     set problems {}
     set unstitched 0
     set accepted 0
+    set spares 0
+    set exclude [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : ""}]
     set section ""
     foreach line [split $output \n] {
       if {[regexp {^Warning: (.*)$} $line -> section]} continue
@@ -265,6 +267,9 @@ proc check_constraints {} {
       }
       if {[regexp {multiple clocks} $section] && [dict exists $pclk_pins $name]} {
         incr accepted
+      } elseif {$exclude ne "" && [regexp {unclocked} $section] && [string match $exclude/CLK $name]} {
+        # a spare flop's clock pin is tied low
+        incr spares
       } elseif {[regexp {missing set_input_delay} $section] && $name in $bounded_inputs} {
         incr accepted
       } elseif {[regexp {unconstrained endpoints} $section] && [bounded_endpoint $name $bounded_inputs]} {
@@ -283,7 +288,8 @@ proc check_constraints {} {
       utl::error FLW 3 "check_setup is not clean:\n[join [lrange $problems 0 49] \n]"
     }
     utl::info FLW 5 "check_setup clean apart from $unstitched scan inputs awaiting the stitch,\
-      and $accepted reset inputs, their endpoints and APB clock pins that the SDC covers"
+      $accepted reset inputs, their endpoints and APB clock pins that the SDC covers,\
+      and $spares spare flops' clock pins tied low"
   }
 
   # Derates as written back by the timer: 5% on cells and nets, 10% on the macros
@@ -562,8 +568,20 @@ proc check_scan_chains {stage} {
   set block [ord::get_db_block]
   set chains $::env(SCAN_CHAINS)
   set scan_flops 0
+  set left_out 0
+  set exclude [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : ""}]
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    # Spare flops (SCAN_EXCLUDE, set in the spare base and its metal
+    # revision only) belong to no chain
+    if {$exclude ne "" && [string match $exclude [$inst getName]]} {
+      incr left_out
+    } else {
+      incr scan_flops
+    }
+  }
+  if {$exclude ne ""} {
+    utl::info FLW 45 "$left_out scan flops named $exclude left out of the chain check"
   }
 
   set errors {}

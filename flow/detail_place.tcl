@@ -5,6 +5,12 @@ load_checkpoint $flow_dir/7_repair.odb
 
 detailed_placement
 optimize_mirroring
+# The spare base's islands of spare cells (flow/spares.tcl)
+if {[info exists ::env(SPARE_MIX)] && $::env(SPARE_MIX) ne ""} {
+  source flow/spares.tcl
+  create_spare_islands
+  write_spare_map $report_dir/8_detail_place.spares.tsv
+}
 check_placement -verbose
 
 global_connect

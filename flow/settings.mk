@@ -82,6 +82,19 @@ CLOCK_GROUP_BUFFER := BUFx4_ASAP7_75t_SL
 SCAN_CHAINS := 8
 SCAN_BALANCE_PCT := 10
 
+# Scan flops that belong to no chain: the spare flops of the spare base
+# and its metal revision (spare/settings.mk); none in release 1.2
+SCAN_EXCLUDE ?=
+
+# Spare-cell islands (flow/spares.tcl): none in release 1.2
+SPARE_MIX ?=
+SPARE_PITCH ?=
+SPARE_REACH ?=
+SPARE_TIE_FANOUT ?=
+SPARE_PREFIX ?=
+SPARE_ISLANDS ?=
+SPARE_SHARE_MAX ?=
+
 # Placement
 PLACE_DENSITY ?= 0.62
 CELL_PADDING := 1

@@ -79,6 +79,17 @@ grep -E '^(FAIL|pin antenna)' "$logs/pins.log"
 [ $pins_status -eq 0 ] && [ -s "$views/${TOP}_pins.tsv" ] && ! grep -q '^FAIL' "$logs/pins.log" \
   || fail "the pin table failed, log in $logs/pins.log"
 
+# The spare map, where the database has spares: each spare with its
+# island, function and place, for the chip's own ECO tools
+spare_map=""
+if [ -n "${SPARE_MIX:-}" ]; then
+  spare_map="${TOP}_spares.tsv"
+  SPARE_MAP=$views/$spare_map openroad -no_init -no_splash -exit -threads 1 flow/spare_view.tcl > "$logs/spares.log" 2>&1
+  spares_status=$?
+  grep -E '^spare map' "$logs/spares.log"
+  [ $spares_status -eq 0 ] && [ -s "$views/$spare_map" ] || fail "the spare map failed, log in $logs/spares.log"
+fi
+
 # Power at TT from the workload run on the final netlist and its SPEF. A
 # missed idle target is reported, not fatal here, since the own checks
 # judge it.
@@ -100,6 +111,7 @@ summary=$views/views.rpt
   echo
   printf '%-24s %12s  %s\n' file bytes contents
   while IFS='|' read -r file contents; do
+    [ -n "$file" ] || continue
     if [[ $file == *.lib ]]; then
       contents="$contents at $(awk '/nom_voltage/ { voltage = $3 } /nom_temperature/ { temperature = $3 }
         END { sub(";", "", voltage); sub(";", "", temperature); printf "%s V, %s C", voltage, temperature }' "$views/$file")"
@@ -117,6 +129,7 @@ ${TOP}_shift.sdc|scan shift mode constraints as written for the netlist
 $TOP.spef|parasitics of the final extraction
 ${TOP}_pins.tsv|cells behind each signal pin, with the antenna areas that their masters carry
 ${TOP}_power.rpt|power at TT, full load and idle
+$([ -n "$spare_map" ] && echo "$spare_map|spare cells: island, function, master and place")
 EOF
   echo
   echo "Read-back"

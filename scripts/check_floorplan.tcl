@@ -404,8 +404,13 @@ proc check_scan {block} {
   set scan_flops {}
   set plain_flops {}
   set first_stages 0
+  set spare_flops 0
+  set exclude [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : ""}]
   foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} {
+    if {[is_scan_flop $inst] && $exclude ne "" && [string match $exclude [$inst getName]]} {
+      # spare flops belong to no chain
+      incr spare_flops
+    } elseif {[is_scan_flop $inst]} {
       lappend scan_flops $inst
     } elseif {[is_flop $inst]} {
       lappend plain_flops [$inst getName]
@@ -475,7 +480,7 @@ proc check_scan {block} {
     }
   }
   report [expr {[llength $missing] == 0 && [llength $shared] == 0 && [llength $scan_flops] > 0}] "scan membership" \
-    "[llength $scan_flops] scan flops, [llength $shared] on two chains, [llength $missing] on none[first_few $missing]"
+    "[llength $scan_flops] scan flops, [llength $shared] on two chains, [llength $missing] on none[first_few $missing][expr {$exclude ne "" ? ", $spare_flops named $exclude left out" : ""}]"
 
   if {[llength $lengths] > 0 && [tcl::mathfunc::max {*}$lengths] > 0} {
     set longest [tcl::mathfunc::max {*}$lengths]

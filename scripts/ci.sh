@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Checks of every landing: model, function, own checks, flow through global placement, early sign-off
+# Checks of every landing: model, function, own checks, flows through placement, early sign-off
 set -uo pipefail
 
 threads=${THREADS:-8}
@@ -75,6 +75,12 @@ begin grade_flow make -j2 grade-scan_stitch GRADE_DIR="$grade_dir"
 # areas are independent, so make runs them side by side.
 step flow make -j2 scan_stitch FLOW_DIR="$flow_dir" THREADS="$threads"
 
+# The spare base's flow through detailed placement, where its spare
+# islands are made, at its own pinned thread count, once the released
+# flow's threads are free
+spare_dir=${SPARE_DIR:-build/spare}
+begin spare_flow make -j2 spare-detail_place SPARE_DIR="$spare_dir"
+
 # Constraints and taps, then the floorplan and scan targets, on the stitched
 # global placement. The keep-outs are judged on the floorplan's rows, so no
 # legal placement is needed.
@@ -106,6 +112,25 @@ step grade_early signoff run signoff/tau_engine_1125.toml --early "$grade_placed
 step grade_floorplan env ODB="$grade_placed" FOOTPRINT=flow/footprint_1_2.tsv openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 step place_start_faults env GRADE_ODB="$grade_dir/4_scan_swap.odb" START_ODB="$flow_dir/5_global_place.odb" \
   BUILD_DIR="$out/place_start_faults" THREADS=2 bash scripts/tests/place_start_faults.sh
+
+# Release 1.6: the spare base's and the metal revision's configurations
+# (lock and design), constraints, taps, floorplan and pins on the spare
+# base's placed database, its spare map against the plan, the spare map's
+# and the mapping's planted faults, and the metal revision's patched
+# copies
+metal_dir=${METAL_DIR:-build/metal}
+step spare_function signoff run signoff/tau_engine_spare.toml --only lock,design --out "$out/signoff_spare_function" -j "$threads"
+step metal_src make metal-src METAL_DIR="$metal_dir"
+step metal_function signoff run signoff/tau_engine_metal.toml --only lock,design --out "$out/signoff_metal_function" -j "$threads"
+step metal_reset_x env RTL_ROOT="$metal_dir/src" RESET_X_BENCH="$metal_dir/src/tb/tau_reset_x_tb.sv" BUILD_DIR="$out/metal_reset_x" \
+  bash scripts/reset_x_check.sh
+finish spare_flow
+spare_placed=$spare_dir/8_detail_place.odb
+step spare_early signoff run signoff/tau_engine_spare.toml --early "$spare_placed" --out "$out/signoff_spare_early" -j "$threads"
+step spare_floorplan env ODB="$spare_placed" FOOTPRINT=flow/footprint_1_2.tsv openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+step spare_map make -s spare-map-check SPARE_ODB="$spare_placed"
+step spare_faults make -s spare-faults SPARE_ODB="$spare_placed" FAULT_DIR="$out/spare_faults"
+step spare_map_faults make -s spare-map-faults SPARE_ODB="$spare_placed" FAULT_DIR="$out/spare_map_faults"
 
 finish function
 finish macro_idle

@@ -2,7 +2,9 @@
 """Layout picture of one layout_dump.tcl table, every cell coloured by its unit, with a legend.
 
 With MARK set to a file of instance names (one a line, # for comments), those
-cells are drawn black inside a black ring, as the changed cells of an ECO."""
+cells are drawn black inside a black ring, as the changed cells of an ECO.
+With ISLANDS set to a spare map (flow/spares.tcl), each island's cells are
+drawn black inside one ring."""
 import os
 import struct
 import sys
@@ -233,6 +235,43 @@ for layer in ("fill", "tap", "cell", "clock", "macro"):
             fine[top:bottom, left:right] = MACRO_KINDS[unit_of[cell]][1]
         else:
             fine[top:bottom, left:right] = colour_of[unit_of[cell]]
+
+
+def ring(box, margin, thickness=1):
+    top, bottom, left, right = pixels(box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+    width = max(int(0.4 * dbu * scale), 2) * thickness
+    fine[top:top + width, left:right] = 0
+    fine[bottom - width:bottom, left:right] = 0
+    fine[top:bottom, left:left + width] = 0
+    fine[top:bottom, right - width:right] = 0
+
+
+islands = {}
+if os.environ.get("ISLANDS"):
+    with open(os.environ["ISLANDS"]) as lines:
+        header = None
+        for line in lines:
+            if line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if header is None:
+                header = fields
+                continue
+            row = dict(zip(header, fields))
+            try:
+                x, y, cx, cy = (float(row[key]) * dbu for key in ("x", "y", "cx", "cy"))
+            except (KeyError, ValueError):
+                fail("%s: unparsed line %r" % (os.environ["ISLANDS"], line))
+            box = (int(x), int(y), int(2 * cx - x), int(2 * cy - y))
+            top, bottom, left, right = pixels(*box)
+            fine[top:bottom, left:right] = 0
+            known = islands.get(row["island"], box)
+            islands[row["island"]] = (min(known[0], box[0]), min(known[1], box[1]), max(known[2], box[2]), max(known[3], box[3]))
+    if not islands:
+        fail("the spare map %s lists no spares" % os.environ["ISLANDS"])
+    for box in islands.values():
+        ring(box, int(1.0 * dbu))
+
 marked = []
 if os.environ.get("MARK"):
     with open(os.environ["MARK"]) as lines:
@@ -242,17 +281,13 @@ if os.environ.get("MARK"):
     if missing:
         fail("marked cells not in the table: %s" % ", ".join(missing[:10]))
     marked = [by_name[n] for n in sorted(names)]
+    # Rings around marked cells stand out from the island rings by size and weight
     for cell in marked:
         box = cells[cell][3]
         top, bottom, left, right = pixels(*box)
         fine[top:bottom, left:right] = 0
-        ring = int(2.5 * dbu)
-        width = max(int(0.4 * dbu * scale), 2)
-        top, bottom, left, right = pixels(box[0] - ring, box[1] - ring, box[2] + ring, box[3] + ring)
-        fine[top:top + width, left:right] = 0
-        fine[bottom - width:bottom, left:right] = 0
-        fine[top:bottom, left:left + width] = 0
-        fine[top:bottom, right - width:right] = 0
+        ring(box, int(float(os.environ.get("MARK_RING", "2.5")) * dbu), 2 if islands else 1)
+
 for box in pins:
     grow = int(1.5 * dbu)
     top, bottom, left, right = pixels(box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow)
@@ -314,8 +349,10 @@ entries = [(unit, colour_of[unit], percent(unit)) for unit in units if area[unit
 entries += [(name, colour_of[name], percent(name)) for name in ("clock tree", "unattributed", "tap and end cap")]
 entries += [("fill", colour_of["fill"], "")]
 entries += [(label, colour, "macro") for label, colour in MACRO_KINDS.values()]
+if islands:
+    entries += [("spare islands", (0, 0, 0), "%d" % len(islands))]
 if marked:
-    entries += [("ECO cells, ringed", (0, 0, 0), "%d" % len(marked))]
+    entries += [(os.environ.get("MARK_LABEL", "ECO cells, ringed"), (0, 0, 0), "%d" % len(marked))]
 columns = 3
 text_height = 16
 row = 26

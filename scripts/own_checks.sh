@@ -42,9 +42,10 @@ compare_footprint() {
 final=$flow_dir/final.odb
 openroad_run="openroad -no_init -no_splash -exit -threads $threads"
 
-check scan_shift env BUILD_DIR="$out/scan_shift" MODEL_CACHE="$out/scan_models" NETLIST="$flow_dir/final.v" CHAINS="$flow_dir/reports/final.scan_chains.tsv" \
+check scan_shift env BUILD_DIR="$out/scan_shift" MODEL_CACHE="$out/scan_models" SCAN_SETUP="${SCAN_SETUP:-tb/scan_shift_setup.py}" NETLIST="$flow_dir/final.v" CHAINS="$flow_dir/reports/final.scan_chains.tsv" \
   bash scripts/scan_shift_check.sh
-check reset_x env RTL_ROOT="${RTL_ROOT:-.}" BUILD_DIR="$out/reset_x" bash scripts/reset_x_check.sh
+check reset_x env RTL_ROOT="${RTL_ROOT:-.}" RESET_X_BENCH="${RESET_X_BENCH:-tb/tau_reset_x_tb.sv}" BUILD_DIR="$out/reset_x" \
+  bash scripts/reset_x_check.sh
 check fetch_bound env BUILD_DIR="$out/fetch_bound" THREADS="$threads" bash scripts/tests/fetch_bound_faults.sh
 check slvt_share env ODB="$final" $openroad_run scripts/slvt_share.tcl
 check outline env ODB="$final" SCAN_ODB="${SCAN_ODB:-$flow_dir/4_scan_swap.odb}" $openroad_run scripts/check_outline.tcl
@@ -59,6 +60,10 @@ fi
 # still what release 1.2's global placement holds
 if [ -n "${PLACE_START:-}" ]; then
   check place_start_source env OUT_DIR="$out/place_start" bash scripts/place_start_check.sh
+fi
+# The spare base: its spare map held to the plan
+if [ -n "${SPARES_ODB:-}" ]; then
+  check spares env ODB="$SPARES_ODB" $openroad_run scripts/check_spares.tcl
 fi
 # The gate-level bench that make views built is reused; it is rebuilt only when its sources differ
 check idle_ratio env ODB="$final" SPEF="$flow_dir/final.spef" BUILD_DIR="$flow_dir/views/power" THREADS="$threads" \

@@ -62,7 +62,7 @@ rm "$build/cells_body.v"
 } > "$build/models.txt"
 
 # Chain table checks, DUT wrapper and stubs
-python3 tb/scan_shift_setup.py --netlist "$netlist" --chains-table "$chains_table" --chains "$chain_count" \
+python3 "${SCAN_SETUP:-tb/scan_shift_setup.py}" --netlist "$netlist" --chains-table "$chains_table" --chains "$chain_count" \
   --balance-pct "$balance_pct" --models "$build/models.txt" --wrapper "$build/scan_shift_dut.sv" \
   --stubs "$build/stubs.sv" --plusargs "$build/plusargs.txt" > "$build/setup.log" 2>&1
 setup_status=$?
