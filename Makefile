@@ -385,7 +385,10 @@ spare-own-checks:
 # release 1.3's change on its spares
 SPARE_ODB ?= $(SPARE_DIR)/8_detail_place.odb
 FAULT_DIR ?= $(SPARE_DIR)/faults/$@
-.PHONY: spare-map-check spare-faults spare-map-faults spare-dry-run
+.PHONY: spare-floorplan-check spare-map-check spare-faults spare-map-faults spare-dry-run
+spare-floorplan-check: spare-src
+	@$(SPARE_MAKE) flow-command COMMAND='env ODB=$(SPARE_ODB) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl'
+
 spare-map-check: spare-src
 	@$(SPARE_MAKE) flow-command COMMAND='env ODB=$(SPARE_ODB) openroad -no_init -no_splash -exit scripts/check_spares.tcl'
 
@@ -425,7 +428,7 @@ metal-layout: metal-synth spare-views
 
 .PHONY: metal-layout-only
 metal-layout-only:
-	@$(call digest,$(ECO_SETTINGS)) $(STAGE) 51_metal $(FLOW_DIR)/final.odb flow/metal.sh flow/metal.tcl flow/metal_route.tcl \
+	@$(call digest,$(ECO_SETTINGS)) $(STAGE) 51_metal $(FLOW_DIR)/final.odb flow/metal.sh flow/metal.tcl flow/metal_route.tcl flow/metal_check.tcl \
 	  flow/spare_map.tcl flow/eco.tcl scripts/def_splice.py metal/netlist.patch $(ROUTE_INPUTS) $(SPARE_DIR)/final.odb \
 	  -- env METAL_START_DIR=$(SPARE_DIR) METAL_PATCH=metal/netlist.patch bash flow/metal.sh
 

@@ -56,6 +56,41 @@ foreach net [$block getNets] {
 }
 utl::info FLW 321 "$held nets held as special wiring, [dict size $changed] to route"
 
+# Markers of an earlier round (flow/metal_check.tcl): the held net's
+# wiring near each marker, on the marker's layer, becomes a blockage too.
+# The router keeps its end-of-line and corner rules to a blockage, which
+# it does not to special wiring.
+set blocks 0
+if {[info exists ::env(METAL_BLOCKS)] && [file exists $::env(METAL_BLOCKS)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {int(0.3 * $dbu)}]
+  set file [open $::env(METAL_BLOCKS)]
+  foreach line [split [read $file] \n] {
+    if {$line eq "" || [string match #* $line] || [string match layer* $line]} continue
+    lassign [split $line \t] layer_name x1 y1 x2 y2 type nets
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set wx1 [expr {round($x1 * $dbu) - $reach}]
+    set wy1 [expr {round($y1 * $dbu) - $reach}]
+    set wx2 [expr {round($x2 * $dbu) + $reach}]
+    set wy2 [expr {round($y2 * $dbu) + $reach}]
+    foreach name [split $nets ,] {
+      if {[dict exists $changed $name]} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} continue
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+          if {[$box xMax] < $wx1 || [$box xMin] > $wx2 || [$box yMax] < $wy1 || [$box yMin] > $wy2} continue
+          odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          incr blocks
+        }
+      }
+    }
+  }
+  close $file
+}
+utl::info FLW 335 "$blocks blockages on held wiring next to earlier routing markers"
+
 # Changed nets
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 global_route -verbose

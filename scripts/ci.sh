@@ -127,7 +127,7 @@ step metal_reset_x env RTL_ROOT="$metal_dir/src" RESET_X_BENCH="$metal_dir/src/t
 finish spare_flow
 spare_placed=$spare_dir/8_detail_place.odb
 step spare_early signoff run signoff/tau_engine_spare.toml --early "$spare_placed" --out "$out/signoff_spare_early" -j "$threads"
-step spare_floorplan env ODB="$spare_placed" FOOTPRINT=flow/footprint_1_2.tsv openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+step spare_floorplan make -s spare-floorplan-check SPARE_ODB="$spare_placed"
 step spare_map make -s spare-map-check SPARE_ODB="$spare_placed"
 step spare_faults make -s spare-faults SPARE_ODB="$spare_placed" FAULT_DIR="$out/spare_faults"
 step spare_map_faults make -s spare-map-faults SPARE_ODB="$spare_placed" FAULT_DIR="$out/spare_map_faults"

@@ -148,7 +148,7 @@ figure = "cells_resized"
 max = 0
 
 # The 13 nets whose pins the patch changes, as the first run of the
-# released patch routed them (metal-03): the nets that the three rewired
+# released patch routed them (metal-04): the nets that the three rewired
 # pins leave and join, the three spares' outputs, and the tie nets that
 # their inputs leave
 [[goal]]
