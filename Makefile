@@ -183,10 +183,11 @@ signoff:
 	exit $$status
 
 # At most two sign-off runs at once (scripts/signoff_slot.sh). The second
-# starts only while the machine has the peak of one run free: 14,826 MiB
-# for the spare base's run at four jobs (spare-01, scripts/peak_memory.sh).
+# starts only while the machine has the peak of one run free: 14,826 and
+# 15,857 MiB for the spare base's and the metal revision's runs at four
+# jobs (spare-01, metal-04, scripts/peak_memory.sh).
 SIGNOFF_SLOTS ?= 2
-SIGNOFF_PEAK_MB := 15000
+SIGNOFF_PEAK_MB := 16000
 SIGNOFF_SLOT := bash scripts/signoff_slot.sh build/signoff $(SIGNOFF_SLOTS) $(SIGNOFF_PEAK_MB)
 
 # One part: its command, its log and its verdict

@@ -349,6 +349,103 @@ runs table).
        in ``grade-01`` to ``grade-03``, and the own SLVT share check on the
        grade's final database in ``grade-03`` (4.09%, 2,906 of 71,066)
 
+Release 1.6: spare cells and a metal revision
+---------------------------------------------
+
+The plan of the spare base and its metal revision (the plan's section
+Spare cells and a metal revision) was reviewed before either was built.
+Its findings keep their numbers, R22 to R27, which follow the rows above.
+The spare base is run ``spare-01`` and the metal revision ``metal-04``
+(after ``metal-01`` to ``metal-03``, see the runs table).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22
+     - The flow's chain check counts every SDFH and stops with FLW-0042
+       ("N of M scan flops are in no chain"), and the scan shift set-up
+       makes the same count, so with about 100 spare flops both new
+       databases fail.
+     - serious
+     - The chain check (``check_scan_chains``) and the scan shift set-up
+       (``spare/tb.patch`` on the spare base's copy) leave out flops named
+       ``spare_*`` where ``SCAN_EXCLUDE`` is set, in the spare base and the
+       metal revision only, and report how many. Release 1.2's checks
+       count every scan flop as before.
+     - every chain check of ``spare-01`` from detailed placement on
+       (FLW-0045, 110 spare flops left out) and its scan shift own check;
+       the same in ``metal-04``
+   * - R23
+     - Spares added to release 1.3's routed database: about 700 new cells
+       is seven times the incremental-route limit of 100, so the whole
+       design is routed again and timing moves by tens of ps, against
+       +16.4 ps of setup and +9.6 ps of hold.
+     - serious
+     - The spare base is a full implementation of release 1.3's function
+       on release 1.2's footprint with the grade's machinery, the spares
+       made in detailed placement (``flow/spares.tcl``).
+     - the spare base's sign-off run and [frozen] table in ``spare-01``
+   * - R24
+     - The seed test ends at the held seed register. A smallest-drive
+       spare on 20 um of wire costs about 70 ps there, and a spare in
+       place of the gate that joins the pid term to the pt compare costs
+       tens of ps with no resizing allowed.
+     - serious
+     - Spares are LVT at x1 or the smallest allowed drive. The seed change
+       ties one pin of the existing joining gate (the OA211 whose other
+       terms already give pid in {0, 1, 3}), so no gate joins the compare
+       path. The first step measures every path through the changed
+       cones.
+     - the measurement table of ``metal-04`` and the metal revision's
+       timing at SS in its sign-off run
+   * - R25
+     - The bench checks taus against committed cases written by the
+       model's generator. The seedless case holds an electron at pt 250,
+       and the ID 0x54415501 is fixed in the four-state bench and the
+       register table, so the patched RTL fails the bench.
+     - serious
+     - ``metal/`` patches the RTL, the bench, the four-state bench and the
+       model and generator, and ``scripts/metal_src.sh`` regenerates the
+       cases into the copy. The own checks run on the patched copies.
+     - the metal configuration's bench (12 of 12 runs) and the four-state
+       run on the patched copies, and both failing on release 1.3's RTL
+       (the electron case, the ID read); the metal revision's sign-off run
+       and own checks in ``metal-04``
+   * - R26
+     - A spare flop's clock pin is tied low, so using one adds a sink on a
+       leaf net, which the metal table's clock_tree keep rejects, and the
+       mix had no delay cell, while release 1.3's change needed 7.
+     - serious
+     - A used spare flop is listed under the frozen table's except with
+       its leaf net, and the leaf stays within its load limit. The mix
+       holds 6 of the hold repair's delay cell.
+     - the spare map check (mix, 6 HB1 in each of 55 islands) and the
+       dry run's 7 of 7 delay cells in ``spare-01``; the rule for a used
+       spare flop is in the integration notes and not exercised, since the
+       metal revision uses none and its table has no except
+   * - R27
+     - Five sign-off runs of about 36 min, one at a time, take a clean
+       ``make signoff`` to about 4 h 20 min; a 20 um square grid needs
+       about 70 islands, not 700 cells at 1%; the changed endpoints
+       include ``u_regs.response_data[1:0]``.
+     - minor
+     - A second sign-off run starts beside the first only while the
+       machine has the measured peak of one run free
+       (``scripts/signoff_slot.sh``, 16,000 MB), and the spare base's
+       build starts once the grade's is routed. The islands stand on a
+       staggered grid. The measurement covers every changed endpoint.
+     - the peak memory of the spare base's and the metal revision's
+       sign-off runs in ``spare-01`` and ``metal-04`` (14,826 and 15,857
+       MiB at four jobs);
+       the measurement table of ``metal-04``. The clean ``make signoff``
+       of the five databases has not run yet.
+
 Reset cases
 -----------
 

@@ -151,3 +151,133 @@ whose database ``eco-02`` and ``eco-03`` made again byte for byte.
      - every transfer times out after 8 wait states
      - 12 wait states after another transfer, 15 for a request raised at
        ISSUE_LIMIT
+
+Metal-only change: release 1.6
+==============================
+
+Release 1.6's metal revision changes the specification on the spare base
+(the plan's section Spare cells and a metal revision) in the metal layers
+alone: an electron (pid 1) becomes a seed candidate, and the ID register
+reads 0x54415502. The RTL, bench, four-state bench, model and case
+generator are patched in copies (``metal/*.patch``, applied by
+``scripts/metal_src.sh`` after release 1.3's and the spare base's), and
+the patched RTL synthesized with the frozen settings
+(``build/metal/1_synth.v``) is the reference for equivalence.
+
+The netlist patch
+-----------------
+
+The change on the netlist is not a difference of two syntheses. It is
+written by hand on the spare base's final netlist in
+``metal/netlist.patch`` and has three edits:
+
+- ``is_seed`` is one OA211, (A1 or A2) and B and C. B is the pt compare,
+  C is "not pid[2] and (pid[0] or not pid[1])", and the pair A1 "not
+  pid[0]" and A2 "pid[1]" leaves out pid 1. C alone is the new rule, pid
+  in {0, 1, 3}, so A2 is tied high and the compare path keeps its gate.
+- ID bit 0 goes from 1 to 0. The AND4 in front of ``response_data[0]``
+  means "no source reads a 1", and its input A, "not the ID register"
+  (the OR2 ``_108419_``), holds it at 0 on an ID read. Synthesis left the
+  AND4's other inputs free on an ID read, since the bit read 1 there
+  anyway, so tying A high is not enough. A spare INV of ``_108419_`` ("the
+  ID register") and a spare OR2 of that and the AND4 drive the OAI22's B2
+  in place of the AND4.
+- ID bit 1 goes from 0 to 1. "Not the ID register" joins the AND3 in front
+  of ``response_data[1]`` through a spare AND2, which drives the OAI22's
+  B2 in place of the AND3.
+
+A constant is taken from an island's tie cell that already drives a tie
+net, not from a free TIEHI. A free TIEHI has an open output, so the
+netlist does not hold it until it drives something, and sign-off counts
+it as an added cell.
+
+Four runs made the revision. ``metal-01`` took the constants from free
+TIEHIs and counted 2 added cells. ``metal-02`` took them from tie nets and
+tied the AND4's input A of bit 0 high, which equivalence rejected
+(``u_regs.response_data[0]_reg``'s next state differs from the reference).
+``metal-03`` has the INV and OR2 for bit 0 and passed equivalence, but
+left three corner-spacing markers against held wires, which the route
+step now checks and routes around. ``metal-04`` is the revision.
+
+The steps
+---------
+
+``make metal-layout`` runs ``flow/metal.sh`` on the spare base's final
+database in ``build/metal``:
+
+1. ``flow/spare_map.tcl`` maps the patch. Each new gate goes on the free
+   spare of its function nearest to the centroid of the cells that it
+   connects to, within 20 um, and a rewire to 1 takes the nearest island's
+   TIEHI net. It stops on no free spare of the function within reach, on
+   a target that is not a spare, and on a spare used twice
+   (``make spare-map-faults`` shows each). The changed nets lose their
+   wiring.
+2. ``flow/metal_route.tcl`` reads the patched DEF in a scratch session,
+   turns the wiring of every other net into special wiring, which the
+   router keeps as it is, and routes only the changed nets on M2 to M7
+   with M1 pin access. ``scripts/def_splice.py`` puts their wiring into the
+   patched DEF. The router keeps corner spacing only among its own wires,
+   so ``flow/metal_check.tcl`` runs the router's check on the spliced DEF,
+   with every net ordinary again, around each changed net. For each
+   marker, the held net's wiring next to it becomes a blockage in the next
+   round's scratch session, to which the router does keep its end-of-line
+   and corner rules, for up to three rounds. The spliced DEF is read back
+   into the database.
+3. ``flow/eco.tcl``'s final and report steps extract the parasitics and
+   write the final database, netlist, DEF and reports, as every flow does.
+
+No cell is added, removed, moved, resized or swapped to another Vt, and
+fill and the power grid are unchanged. No timing repair was needed.
+
+Measurement and results
+-----------------------
+
+The first step measured every path through the changed cones on the
+spare base's routed database (``scripts/metal_measure.tcl``, functional
+mode, setup at SS and hold at FF), and the same after the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Through
+     - Endpoint
+     - Spare base
+     - Metal revision
+   * - the seed OA211's output and its compare input B
+     - ``u_ingest.u_seed_sort.held_seed_reg``
+     - +206.1 ps setup, +46.1 ps hold
+     - +205.9 ps, +46.0 ps
+   * - its decode input C
+     - the same
+     - +555.2 ps, +75.3 ps
+     - +555.1 ps, +75.2 ps
+   * - its input A2, now tied high
+     - the same
+     - +540.0 ps, +131.2 ps
+     - not a path
+   * - the AND4 of ID bit 0, and the new INV and OR2
+     - ``u_regs.response_data[0]_reg``
+     - +553.9 ps, +55.2 ps
+     - +505.9 ps, +76.7 ps
+   * - the AND3 and OAI22 of ID bit 1, and the new AND2
+     - ``u_regs.response_data[1]_reg``
+     - +550.2 ps, +50.1 ps
+     - +506.5 ps, +69.9 ps
+   * - the register D pins
+     - all three
+     - worst hold +28.6 ps
+     - worst hold +28.5 ps
+
+The seed register's worst path in the spare base has +206 ps at 941 ps,
+so it is not the tight path it was in grade-02 at 888 ps before repair.
+The new gates lie 9 to 16 um from their centroids (spare_02 for bit 0,
+spare_08 for bit 1) and cost the two ID paths 44 and 48 ps, which leaves
++505.9 ps. Hold at FF moves by less than 0.2 ps on the D pins.
+
+The revision's sign-off run (``metal-04``) gave SIGNOFF PASS with 29
+checks: the frozen table 6 of 6 with no change to the base layers, ports,
+pins, pin order, outline or clock tree, and the goals 7 of 7 (0 cells
+added, removed, moved or resized, 13 nets rerouted). Equivalence with the
+patched RTL's synthesis proved 10,665 registers and 101 outputs, and the
+bench, gate-level bench, mutants and coverage ran on the patched copies.
+Setup at SS stays +36.8 ps and hold at FF +7.1 ps, as in the spare base.

@@ -72,6 +72,73 @@ by its own period, for example ``set_max_delay 888 -ignore_clock_latency
 -from [get_ports core_rst_n] -to [get_clocks core_clk]`` for the 1.125 GHz
 grade.
 
+Revisions
+---------
+
+Every revision has release 1.2's footprint: the die of 201.69 by 134.46
+um, the 237 pins by name, layer, shape and position, the 18 macros at the
+same origins and orientations, and the same power grid. They differ in
+function, clock period and the base layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Function
+     - core_clk
+     - Base
+     - Folder and configuration
+   * - release 1.2
+     - release 1.2's, ID 0x54415501
+     - 941 ps
+     - its own
+     - ``build/flow``, ``signoff/tau_engine.toml``
+   * - release 1.3 (views of release 1.4)
+     - APB wait limit of 16, request tag
+     - 941 ps
+     - release 1.2's, with 48 cells added by the ECO
+     - ``build/eco``, ``signoff/tau_engine_eco.toml``
+   * - 1.125 GHz grade (release 1.5)
+     - release 1.3's
+     - 888 ps
+     - its own
+     - ``build/g1125``, ``signoff/tau_engine_1125.toml``
+   * - spare base (release 1.6)
+     - release 1.3's
+     - 941 ps
+     - its own, with 55 spare islands
+     - ``build/spare``, ``signoff/tau_engine_spare.toml``
+   * - metal revision (release 1.6)
+     - release 1.3's, electrons as seeds, ID 0x54415502
+     - 941 ps
+     - the spare base's
+     - ``build/metal``, ``signoff/tau_engine_metal.toml``
+
+Software tells the revisions apart by the ID register, and the seed rule
+of each is in the interface's Revisions section.
+
+The spare base carries 2,365 spare cells in 55 islands, so that a later
+fault can be fixed in the metal layers alone. Its views include the spare
+map (``tau_engine_spares.tsv``): every spare with its island, function,
+master, lower-left corner and centre in um, placement status and
+dont_touch flag. The chip's own ECO tools need it to find a free spare
+near a change. A spare is free while its output is open. Its inputs are
+tied to its island's tie cells (``spare_<island>_tiehi_<n>`` and
+``_tielo_<n>``, whose outputs drive the nets ``..._net``), and the spare
+flops have their clock tied low and their scan enable tied high, so they
+are in no chain and no clock tree. A change that uses a spare flop must
+join it to a leaf net of the tree and keep that leaf within its load
+limit.
+
+A metal revision is handed over as a full set of views under the same
+names as the spare base's. Its GDS differs from the spare base's only on
+the metal and via layers (cells, fill and power grid are kept, which the
+configuration's [frozen] table checks with base_layers), so the chip
+keeps the base masks and replaces the metal masks. Its abstract equals
+the spare base's, and its timing models and netlist carry the change. The
+spare map of the revision marks the spares that it used by their
+connected outputs.
+
 Abstract and pins
 -----------------
 

@@ -1755,6 +1755,161 @@ not needed. The global route and ECO aims of 30 ps and the incremental ECO
 route of up to 400 cells were set from grade-02, and in grade-03 the ECO
 had no setup to repair.
 
+Spare cells and a metal revision
+--------------------------------
+
+A fault found after the base layers are committed can only be fixed in the
+metal layers, and only with spare cells in the base. Release 1.2's base
+has none, and release 1.3's change needed 48 new cells and new places, so
+it was a base change. Release 1.6 therefore ships two databases: a spare
+base with release 1.3's function, and its first metal revision.
+
+The spare base
+~~~~~~~~~~~~~~
+
+The spare base is a full implementation of release 1.3's function at 941
+ps on release 1.2's footprint, built the way the 1.125 GHz grade is: the
+die, the macros and every pin fixed from ``flow/footprint_1_2.tsv``, no
+``place_pins``, and global placement started from release 1.2's register
+places. Its settings are in ``spare/settings.mk``, including the grade's
+repair aims, so that the changed paths of a later metal revision have some
+margin above the 10 ps goal. Routing about 1,700 new cells into release
+1.3's finished layout would have routed the whole design again (review
+finding R23), so the spares are made in the detailed placement stage, after
+global placement and before the clock tree (``flow/spares.tcl``).
+
+The pool is sized on release 1.3's change: 29 synthesized gates, 3 flops
+and 7 delay cells for hold. Its gates are NOR2 (9), INV (4), OR3 (3),
+XOR2, OA211, AO21, OAI21 and AND2 (2 each), and NAND2, AND3 and AOI21 (1
+each). A new gate must sit within 20 um of the cells it connects to, and
+release 1.3's change lies at the south edge of the die next to the APB
+pins, between islands, where about two islands are within reach. Each
+island therefore carries about half of the change, and the plan's minimum
+set besides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Master
+     - Count
+     - Why
+   * - NOR2
+     - NOR2x1
+     - 5
+     - 9 in release 1.3's change
+   * - INV
+     - INVx1
+     - 3
+     - 4 in the change
+   * - OR3, XOR2, OA211, AO21, OAI21, AND2
+     - x1, or x2 where DONT_USE bars x1 (AND2, OA211)
+     - 2 each
+     - 2 or 3 each in the change
+   * - NAND2, AND3, AOI21
+     - x1
+     - 1 each
+     - 1 each in the change
+   * - BUF, OR2, AOI22, OAI22
+     - BUFx2, OR2x2, AOI22x1, OAI22x1
+     - 1 each
+     - the plan's minimum set, buffers for repair
+   * - hold delay cell
+     - HB1xp67
+     - 6
+     - the flow's hold repair cell, 7 in the change
+   * - scan flop
+     - SDFHx1
+     - 2
+     - the design's scan master, 3 in the change
+   * - TIEHI, TIELO
+     - TIEHIx1, TIELOx1
+     - 1 each
+     - constants for a metal change
+
+All are LVT. The 37 spares of an island have their inputs tied to tie
+cells of their own (at most 16 pins each) and their outputs open, so the
+mix's TIEHI and TIELO stay free. A spare flop's clock is tied low, so it
+draws no clock power and is not a sink of the tree, and its scan enable is
+tied high, the value that the shift mode's case analysis gives every scan
+flop. Spares are fixed, named ``spare_<island>_<function>_<n>``, and
+dont_touch except the flops, because the tree builder stops on a
+dont_touch flop.
+
+Islands stand on a checkerboard of 19 um. Each island then covers a
+diamond of 19 um Manhattan radius, 722 um² of core, and a cell at a
+diamond's corner is still within 20 um of the island's nearest cell. The
+grid points along the core's edges are needed, because half of their
+diamonds lie outside the core, and a few more islands fill the gaps that
+the macros leave. The plan's first estimate was 30 to 40 islands and about
+1% of the cells: it divided the standard-cell area by the diamond, left
+out the edges, and put about 20 cells in an island, which holds a third of
+release 1.3's change at most. The placement trials of run ``spare-01``
+show the difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Cells an island
+     - Islands
+     - Spare cells
+     - Release 1.3's cells placed by the dry run
+   * - 19 um
+     - 27 and 4 tie cells
+     - 54
+     - 1,674 (2.4%)
+     - 31 of 39
+   * - 17 um
+     - 28 and 4 tie cells
+     - 61
+     - 1,952 (2.8%)
+     - 25 of 39
+   * - 19 um
+     - 37 with HB1 at 5, and tie cells
+     - 55
+     - 2,310
+     - 38 of 39
+   * - 19 um (the spare base)
+     - 37 and 6 tie cells
+     - 55
+     - 2,365 (3.4%)
+     - 39 of 39
+
+The 17 um grid did worse because its islands fell farther from the APB
+logic. The spare base takes the last row. Its spares hold 224.5 um², 2.2%
+of the standard-cell area, since most of them are the smallest cells of
+the kit.
+
+The flow's chain check and the scan shift set-up leave out flops named
+``spare_*`` in these two databases and report how many (R22). Release
+1.2's checks count every scan flop as before.
+
+The metal revision
+~~~~~~~~~~~~~~~~~~
+
+The metal revision changes the specification in two places (see the
+interface's Revisions): a seed may also be an electron (pid 1), and ID
+reads 0x54415502. The RTL, model, generated cases and benches are patched
+in copies (``metal/``), and the patched RTL synthesized with the frozen
+settings is the reference for equivalence. The change on the netlist is
+written by hand (``metal/netlist.patch``), mapped on spares by
+``flow/spare_map.tcl``, and only the changed nets are routed, every other
+net held (``flow/metal.sh``).
+
+In the netlist, ``is_seed`` is one OA211 whose inputs are the pt compare,
+a term ``not pid[2] and (pid[0] or not pid[1])``, and the pair ``not
+pid[0]`` and ``pid[1]``, which together give pid in {0, 3}. The second
+term is already the new decode, pid in {0, 1, 3}, so the seed change is
+one pin of the existing OA211 tied high: its OR pair is then always true.
+No gate joins the compare path, which ends at the held seed register
+(R24). For the ID, bit 0 of the read data is forced to 0 on an ID read by
+a spare INV and OR2 after the AND4 of its sources, and bit 1 gains the ID
+term through a spare AND2 after the AND3 of its sources, both ending at
+``u_regs.response_data[1:0]``. The engineering change document gives the
+edits, the measurement of every path through the changed cones, and the
+results.
+
 Verification
 ------------
 

@@ -7,6 +7,35 @@ lands it and the run that made its figures, and compares those figures
 with the release before. The run records in ``runs/`` give the tool's own
 lines. The targets of the current release are in the README.
 
+Release 1.6 (in progress)
+-------------------------
+
+Release 1.6 adds two databases on release 1.2's footprint: a spare base of
+release 1.3's function at 941 ps with 2,365 spare cells in 55 islands, and
+its first metal revision, which makes electrons seed candidates and reads
+ID 0x54415502 by rewiring spares in the metal layers alone. The plan is the
+plan's section Spare cells and a metal revision, the review of it the
+design review's section Release 1.6, and the change the engineering change
+document's section Metal-only change. The records are ``spare-01`` and
+``metal-01`` to ``metal-04``.
+
+Both databases were built from the working tree and give SIGNOFF PASS:
+the spare base with 29 checks (``spare-01``, frozen 4 of 4, own checks 11
+of 11), and the metal revision with 29 checks (``metal-04``, frozen 6 of 6
+on the base layers, goals 7 of 7 with 0 cells added, removed, moved or
+resized and 13 nets rerouted, own checks 10 of 10). The release is not
+cut. What stays open for it:
+
+- One clean ``make signoff`` of the five databases from a fresh clone,
+  timed, with releases 1.2, 1.3 and 1.5 byte for byte (the ``final.def``
+  checksums of ``build-01``), then ``--release`` for the two new
+  configurations at the commit that lands the figures.
+- The spare pool is 3.4% of the cells against the plan's first estimate of
+  about 1% (the plan says why), and its spare flops have never been used.
+- ``flow/common.tcl`` changed for the spare flops (the chain and constraint
+  checks), so release 1.2's stages all run again; their databases should
+  come out byte for byte, which only the clean build shows.
+
 Release 1.5
 -----------
 

@@ -299,3 +299,63 @@ and macros (3,898.5 um² of macros come on top).
      - 0 (router and deck), routing, drc and lvs clean
      - 10,288
      - ``build-01.rst``
+   * - spare-01
+     - release 1.6's spare base: release 1.3's function at 941 ps on
+       release 1.2's footprint with the grade's machinery and 55 islands
+       of spare cells (2,365 cells), built by ``make spare-views`` at 7
+       threads; placement trials of the grid and mix (dry run 25 to 39 of
+       39), SIGNOFF PASS (29 checks, frozen 4 of 4, goals 2 of 2), own
+       checks 11 of 11
+     - +36.8 (sign-off)
+     - 0
+     - +7.1
+     - 0
+     - 0 (router and deck), routing, drc and lvs clean; worst data slew
+       266.8 ps at SS
+     - 10,441
+     - ``spare-01.rst``
+   * - metal-01
+     - release 1.6's metal revision, first patch: constants from free
+       TIEHIs; frozen 6 of 6 but 2 cells added in sign-off's count
+     - +36.8 (flow)
+     - 0
+     - +7.1 (flow)
+     - 0
+     - 0 (router)
+     - 10,441
+     - ``metal-01.rst``
+   * - metal-02
+     - the metal revision with constants from tie nets; equivalence failed
+       on ``u_regs.response_data[0]_reg`` (bit 0's AND4 tied high)
+     - +36.8 (flow)
+     - 0
+     - +7.1 (flow)
+     - 0
+     - 0 (router)
+     - 10,441
+     - ``metal-02.rst``
+   * - metal-03
+     - the released patch (a spare INV and OR2 for ID bit 0): equivalence
+       and frozen passed (0 cells added, removed, moved or resized, 13
+       nets rerouted), own checks 10 of 10; sign-off stopped on 3
+       corner-spacing markers against held wires
+     - +36.8 (flow)
+     - 0
+     - +7.1 (flow)
+     - 0
+     - 3 corner-spacing markers (sign-off's routing check)
+     - 10,441
+     - ``metal-03.rst``
+   * - metal-04
+     - release 1.6's metal revision on ``spare-01``: 3 spares and 3
+       rewires, 13 nets routed with every other net held, in three route,
+       splice and check rounds; SIGNOFF PASS (29 checks, frozen 6 of 6,
+       goals 7 of 7: 0 cells added, removed, moved or resized, 13 nets
+       rerouted), own checks 10 of 10
+     - +36.8 (sign-off)
+     - 0
+     - +7.1
+     - 0
+     - 0 (router and deck), routing, drc and lvs clean
+     - 10,441
+     - ``metal-04.rst``

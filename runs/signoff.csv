@@ -53,6 +53,24 @@ tau_engine_eco,setup_slack_ns,0.016412
 tau_engine_eco,synth_cells,69698
 tau_engine_eco,timed_endpoints,45408
 tau_engine_eco,wire_length_um,519001
+tau_engine_metal,bench_cycles_per_event,768
+tau_engine_metal,bench_full_end_ns,147105
+tau_engine_metal,bench_full_start_ns,136112
+tau_engine_metal,bench_idle_end_ns,152645
+tau_engine_metal,bench_idle_start_ns,147445
+tau_engine_metal,cell_area_um2,10460.6
+tau_engine_metal,core_area_um2,25685.7
+tau_engine_metal,die_area_um2,27119.2
+tau_engine_metal,excepted_endpoints,290
+tau_engine_metal,exceptions,16
+tau_engine_metal,hold_slack_ns,0.007132
+tau_engine_metal,max_delays_ns,10.941
+tau_engine_metal,period_ns,0.941
+tau_engine_metal,power_mw,49.7518
+tau_engine_metal,setup_slack_ns,0.036846
+tau_engine_metal,synth_cells,69765
+tau_engine_metal,timed_endpoints,45418
+tau_engine_metal,wire_length_um,543094
 tau_engine_spare,bench_cycles_per_event,768
 tau_engine_spare,bench_full_end_ns,147105
 tau_engine_spare,bench_full_start_ns,136112
