@@ -23,8 +23,11 @@ Both databases were built from the working tree and give SIGNOFF PASS:
 the spare base with 29 checks (``spare-01``, frozen 4 of 4, own checks 11
 of 11), and the metal revision with 29 checks (``metal-04``, frozen 6 of 6
 on the base layers, goals 7 of 7 with 0 cells added, removed, moved or
-resized and 13 nets rerouted, own checks 10 of 10). The release is not
-cut. What stays open for it:
+resized and 13 nets rerouted, own checks 10 of 10). CI (``make ci`` at 4
+threads from a fresh clone of ``6a00ee6`` with an empty ``build/``) passed
+28 of 28 steps in 1,652 s, of them the spare base's flow through detailed
+placement 758 s beside the others. The release is not cut. What stays open
+for it:
 
 - One clean ``make signoff`` of the five databases from a fresh clone,
   timed, with releases 1.2, 1.3 and 1.5 byte for byte (the ``final.def``
