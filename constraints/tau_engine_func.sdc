@@ -131,10 +131,10 @@ set_max_delay $core_period -ignore_clock_latency -from $request_flops -to [get_c
 # Crossing paths have no common clock edge, so no hold check applies
 set_false_path -hold -from $request_flops -to [get_clocks core_clk]
 
-# ACK, READY and the held response go back from core_clk flops to pclk. The
-# same one-period bound holds them well inside the two pclk cycles that the
-# ACK synchronizer takes.
-set response_flops [get_cells {u_regs.ack* u_regs.ready* u_regs.response_*}]
+# ACK, READY, the held response and the core's synchronized REQ go back from
+# core_clk flops to pclk. The same one-period bound holds them well inside
+# the two pclk cycles that the ACK synchronizer takes.
+set response_flops [get_cells {u_regs.ack* u_regs.ready* u_regs.response_* u_regs.u_req_sync.stage2_reg}]
 set_max_delay $core_period -ignore_clock_latency -from $response_flops -to [get_clocks pclk]
 # Crossing paths have no common clock edge, so no hold check applies
 set_false_path -hold -from $response_flops -to [get_clocks pclk]
