@@ -21,7 +21,9 @@ Ports
      - 1
      -
      - core clock, 941 ps in functional mode (888 ps in the 1.125 GHz
-       grade), 10 ns in shift
+       grade), 10 ns in shift; it may stop and restart at any time in
+       functional mode, and the engine and both streams hold their state
+       while it is stopped
    * - core_rst_n
      - in
      - 1
@@ -31,7 +33,8 @@ Ports
      - in
      - 1
      -
-     - APB clock, 10 ns, asynchronous to core_clk
+     - APB clock, 10 ns, asynchronous to core_clk; it may stop between APB
+       transfers
    * - presetn
      - in
      - 1
@@ -133,6 +136,8 @@ crossing sends no packet.
 
 cand_tready is low between packets while CTRL.ENABLE is 0, while no
 candidate buffer or no event descriptor is free, and during core reset.
+Otherwise it is high between packets, so a release in cycle t raises it in
+cycle t + 1.
 ENABLE is sampled only before a first beat, so an event that has started is
 always received and completed. Once the first beat has been accepted,
 cand_tready stays high up to and including the cand_tlast beat.
@@ -189,7 +194,7 @@ bits read 0 and ignore writes.
      - EVENT_COUNT
      - RO
      - 0
-     - packets sent on the tau stream
+     - packets sent on the tau stream, each counted at its tau_tlast beat
    * - 0x018
      - TAU_COUNT
      - RO
