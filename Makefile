@@ -155,27 +155,27 @@ views-only:
 	  $(BENCH) tb/models/fakeram_32x46.sv tb/models/fakeram_256x128.sv $(wildcard tests/cases/*.hex) $(if $(CASES),$(wildcard $(CASES)/*.hex)) \
 	  $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds -- bash flow/views.sh
 
-# Everything from a clean checkout to GDS for the five databases, each
-# signed off and given the project's own checks: release 1.2's database,
-# release 1.3's ECO on it, the 1.125 GHz grade, the spare base and its metal
-# revision. Each sign-off run and each set of own checks is a target of its
-# own that starts once its database has its views, so release 1.2's build
-# (THREADS) and the grade's (GRADE_THREADS) run side by side, the ECO
-# follows release 1.2's database, the spare base (SPARE_THREADS) the
-# grade's, and the metal revision the spare base. Every part always runs;
-# any one failing fails the target, and each part's verdict is in
-# build/signoff/PART.status. Memory sets the overlap: an ECO or detailed
-# route takes up to 15 GB and a sign-off run at four jobs about as much, and
-# grade-01 lost the grade's ECO to the kernel's out-of-memory killer with
-# four such sessions at once on 47 GB. So two full builds route at most,
-# two sign-off runs overlap only with memory to spare, and release 1.2's
-# parts wait for release 1.3's ECO.
+# Everything from a clean checkout to GDS for release 1.6's two databases,
+# the 1.125 GHz grade and the spare base, each signed off and given the
+# project's own checks, and release 1.2's database, whose footprint, global
+# placement and abstract they are held to. Each sign-off run and each set of
+# own checks is a target of its own that starts once its database has its
+# views. Release 1.2's build (THREADS) and the grade's (GRADE_THREADS) run
+# side by side, and the spare base (SPARE_THREADS) starts once release 1.2's
+# database is routed. Every part always runs; any one failing fails the
+# target, and each part's verdict is in build/signoff/PART.status. Memory
+# sets the overlap: an ECO or detailed route takes up to 15 GB and a
+# sign-off run at four jobs about as much, and grade-01 lost the grade's ECO
+# to the kernel's out-of-memory killer with four such sessions at once on
+# 47 GB. So two full builds route at most, and two sign-off runs overlap
+# only with memory to spare. Releases 1.2 to 1.5 and the metal revision are
+# rebuilt at the commits that doc/releases.rst names.
 SIGNOFF_THREADS ?= 4
-SIGNOFF_PARTS := signoff-1.2 own-1.2 signoff-eco own-eco signoff-1125 own-1125 signoff-spare own-spare signoff-metal own-metal
+SIGNOFF_PARTS := signoff-1125 own-1125 signoff-spare own-spare
 signoff:
 	@mkdir -p build/signoff
 	@start=$$SECONDS; status=0; \
-	$(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_PARTS) SPARE_AFTER=grade-gds || status=1; \
+	$(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_PARTS) SPARE_AFTER=gds || status=1; \
 	for part in $(SIGNOFF_PARTS); do \
 	  printf '%-14s %s\n' $$part "$$(cat build/signoff/$$part.status 2>/dev/null || echo 'not run')"; \
 	done; \
@@ -263,13 +263,16 @@ images: detail_place
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
-# Release 1.3: the functional ECO on release 1.2's final database. The RTL
+# Release 1.3: the functional ECO on release 1.2's final database, outside
+# make signoff since release 1.6 (rebuilt byte for byte at ee2ac57). The RTL
 # and bench patches in eco/ are applied to copies under ECO_DIR, which
 # eco/design.json names; release 1.2's RTL, bench, constraints and flow stay
 # as they are.
 ECO_DIR ?= build/eco
 ECO_DESIGN_JSON := eco/design.json
 ECO_SRC_INPUTS := eco/rtl.patch $(wildcard eco/tb.patch) $(RTL_FILES) $(wildcard tb/*.sv tb/*.py tb/models/*.sv)
+# Release 1.6's fix of the APB handshake and the row staging, on top of eco/'s
+FIX_INPUTS := release_1_6/rtl.patch release_1_6/tb.patch
 
 .PHONY: eco-src eco-synth eco-diff eco-layout eco-gds eco-views
 eco-src:
@@ -318,9 +321,9 @@ eco-views: eco-gds
 ci:
 	bash scripts/ci.sh
 
-# Release 1.5: the 1.125 GHz speed grade. Release 1.3's function (the RTL
-# and bench with eco/'s patches, and the bench's pacing at 1,125 cycles an
-# event from grade_1125/tb.patch) implemented from synthesis in its own
+# The 1.125 GHz speed grade. Release 1.6's function (the RTL and bench with
+# eco/'s and release_1_6/'s patches, and the bench's pacing at 1,125 cycles
+# an event from grade_1125/tb.patch) implemented from synthesis in its own
 # folder at its own pinned thread count, on release 1.2's footprint
 # (flow/footprint_1_2.tsv). Every stage is release 1.2's, with
 # grade_1125/settings.mk's settings.
@@ -332,7 +335,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1125 FLOW_DIR=$(GRADE_DIR) THREA
 .PHONY: grade-src grade-own-checks
 grade-src:
 	@FLOW_DIR=$(GRADE_DIR) REPORT_DIR=$(GRADE_DIR)/reports STAGE_SETTINGS= $(STAGE) 30_grade_src $(GRADE_DIR)/src/patched.txt \
-	  scripts/grade_src.sh scripts/eco_src.sh grade_1125/tb.patch $(ECO_SRC_INPUTS) -- bash scripts/grade_src.sh $(GRADE_DIR)/src grade_1125/tb.patch
+	  scripts/grade_src.sh scripts/eco_src.sh grade_1125/tb.patch $(FIX_INPUTS) $(ECO_SRC_INPUTS) -- bash scripts/grade_src.sh $(GRADE_DIR)/src grade_1125/tb.patch
 
 # Any stage of the grade: make grade-place, grade-global_route, grade-views
 grade-%: grade-src
@@ -350,11 +353,11 @@ grade-faults: grade-views views
 
 # The grade's own checks, run inside GRADE_MAKE so that they see its settings
 grade-own-checks:
-	env OUT_DIR=build/own_checks_1125 RTL_ROOT=$(GRADE_DIR)/src THREADS=$(SIGNOFF_THREADS) bash scripts/own_checks.sh
+	env OUT_DIR=build/own_checks_1125 RTL_ROOT=$(GRADE_DIR)/src REQUEST_HOLD=1 THREADS=$(SIGNOFF_THREADS) bash scripts/own_checks.sh
 
-# Release 1.6, part 1: the spare base. Release 1.3's function (the RTL and
-# bench with eco/'s patches, and spare/tb.patch, which leaves the spare
-# flops out of the scan shift set-up) implemented from synthesis in its own
+# The spare base at 941 ps. Release 1.6's function (the RTL and bench with
+# eco/'s and release_1_6/'s patches, and spare/tb.patch, which leaves the
+# spare flops out of the scan shift set-up) implemented from synthesis in its own
 # folder at its own pinned thread count on release 1.2's footprint with the
 # grade's machinery, and islands of spare cells made in detailed placement
 # (flow/spares.tcl). Every stage is release 1.2's, with spare/settings.mk's
@@ -365,12 +368,12 @@ SPARE_MAKE = $(MAKE) --no-print-directory SPARE=1 FLOW_DIR=$(SPARE_DIR) THREADS=
   DESIGN_JSON=spare/design.json
 
 .PHONY: spare-src spare-own-checks
-# In make signoff the spare base starts once the grade's database is
+# In make signoff the spare base starts once release 1.2's database is
 # routed (SPARE_AFTER), so that no more than two full builds route at once
 SPARE_AFTER ?=
 spare-src: | $(SPARE_AFTER)
 	@FLOW_DIR=$(SPARE_DIR) REPORT_DIR=$(SPARE_DIR)/reports STAGE_SETTINGS= $(STAGE) 40_spare_src $(SPARE_DIR)/src/patched.txt \
-	  scripts/grade_src.sh scripts/eco_src.sh spare/tb.patch $(ECO_SRC_INPUTS) -- bash scripts/grade_src.sh $(SPARE_DIR)/src spare/tb.patch
+	  scripts/grade_src.sh scripts/eco_src.sh spare/tb.patch $(FIX_INPUTS) $(ECO_SRC_INPUTS) -- bash scripts/grade_src.sh $(SPARE_DIR)/src spare/tb.patch
 
 # Any stage of the spare base: make spare-place, spare-global_route, spare-views
 spare-%: spare-src
@@ -378,7 +381,7 @@ spare-%: spare-src
 
 # The spare base's own checks, run inside SPARE_MAKE so that they see its settings
 spare-own-checks:
-	env OUT_DIR=build/own_checks_spare RTL_ROOT=$(SPARE_DIR)/src SCAN_SETUP=$(SPARE_DIR)/src/tb/scan_shift_setup.py \
+	env OUT_DIR=build/own_checks_spare RTL_ROOT=$(SPARE_DIR)/src REQUEST_HOLD=1 SCAN_SETUP=$(SPARE_DIR)/src/tb/scan_shift_setup.py \
 	  SPARES_ODB=$(SPARE_DIR)/final.odb THREADS=$(SIGNOFF_THREADS) bash scripts/own_checks.sh
 
 # The spare map held to the plan, and the planted faults of that check and
@@ -403,8 +406,10 @@ spare-dry-run: spare-src
 	@$(SPARE_MAKE) flow-command COMMAND='env ODB=$(SPARE_ODB) ECO_PATCH=$(ECO_DIR)/eco_patch.json ECO_ODB=$(ECO_DIR)/final.odb \
 	  openroad -no_init -no_splash -exit scripts/spare_dry_run.tcl'
 
-# Release 1.6, part 2: the metal revision on the spare base's final
-# database. The RTL, model, cases and bench with metal/'s patches are copies
+# The metal revision on the spare base's final database, outside make
+# signoff. It runs at 981822e, on that commit's spare base of release 1.3's
+# function: metal/netlist.patch names nets of that synthesis, which release
+# 1.6's spare base does not have. The RTL, model, cases and bench with metal/'s patches are copies
 # under METAL_DIR (scripts/metal_src.sh), and their synthesis with the
 # frozen settings is the reference for equivalence. The patch itself is
 # metal/netlist.patch, written by hand on the spare base's netlist and

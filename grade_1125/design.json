@@ -71,7 +71,12 @@
       "+test=resets +seed=9",
       "+test=apb_periods +seed=10",
       "+test=apb_wait_limit +seed=11",
-      "+test=apb_late_answer +seed=12"
+      "+test=apb_late_answer +seed=12",
+      "+test=apb_stop_answer +seed=13",
+      "+test=apb_slow_answer +seed=14",
+      "+test=apb_request_hold +seed=15",
+      "+test=row_lost +seed=16",
+      "+test=row_kept +seed=17"
     ]
   },
   "spec": "doc/plan.rst",

@@ -59,8 +59,11 @@ finish() {
 step model python3 model/tau_model.py --self-test
 step cases python3 model/gen_cases.py --check
 
-# Function: the bench, mutants and coverage on the RTL, beside the flow
-begin function signoff run signoff/tau_engine.toml --only lock,design,bench,mutants,coverage \
+# Release 1.6's function: its patched copies, then the bench, mutants and
+# coverage on them, beside the flow
+spare_dir=${SPARE_DIR:-build/spare}
+step spare_src make spare-src SPARE_DIR="$spare_dir"
+begin function signoff run signoff/tau_engine_spare.toml --only lock,design,bench,mutants,coverage \
   --out "$out/signoff_function" -j "$threads"
 
 # The macro-idle bench on every run and its planted faults, beside the flow
@@ -78,7 +81,6 @@ step flow make -j2 scan_stitch FLOW_DIR="$flow_dir" THREADS="$threads"
 # The spare base's flow through detailed placement, where its spare
 # islands are made, at its own pinned thread count, once the released
 # flow's threads are free
-spare_dir=${SPARE_DIR:-build/spare}
 begin spare_flow make -j2 spare-detail_place SPARE_DIR="$spare_dir"
 
 # Constraints and taps, then the floorplan and scan targets, on the stitched
@@ -90,22 +92,18 @@ step floorplan env ODB="$placed" openroad -no_init -no_splash -exit scripts/chec
 step footprint_faults env ODB="$placed" FOOTPRINT=flow/footprint_1_2.tsv BUILD_DIR="$out/footprint_faults" THREADS=2 \
   bash scripts/tests/footprint_faults.sh
 
-# Own checks on the RTL
-step reset_x env BUILD_DIR="$out/reset_x" bash scripts/reset_x_check.sh
-
-# Release 1.3's ECO: its patches applied to copies of the RTL and bench,
-# then its configuration's lock, design and bench on them, and the
-# four-state reset run on the patched RTL
-eco_dir=${ECO_DIR:-build/eco}
-step eco_src make eco-src ECO_DIR="$eco_dir"
-step eco_function signoff run signoff/tau_engine_eco.toml --only lock,design,bench --out "$out/signoff_eco_function" -j "$threads"
-step eco_reset_x env RTL_ROOT="$eco_dir/src" BUILD_DIR="$out/eco_reset_x" bash scripts/reset_x_check.sh
+# Own checks on release 1.6's RTL: the four-state reset run, and the
+# request flops held while the core's synchronized REQ is high, seen to
+# fail on release 1.3's RTL
+step reset_x env RTL_ROOT="$spare_dir/src" BUILD_DIR="$out/reset_x" bash scripts/reset_x_check.sh
+step request_hold env RTL_ROOT="$spare_dir/src" BUILD_DIR="$out/request_hold" bash scripts/request_hold_check.sh
+step request_hold_faults env BUILD_DIR="$out/request_hold_faults" bash scripts/tests/request_hold_faults.sh
 step fetch_bound env BUILD_DIR="$out/fetch_bound" THREADS="$threads" bash scripts/tests/fetch_bound_faults.sh
 
-# The grade: its configuration's lock and design, then constraints, taps,
-# floorplan and pins on its stitched global placement, held to release
-# 1.2's footprint
-step grade_function signoff run signoff/tau_engine_1125.toml --only lock,design --out "$out/signoff_grade_function" -j "$threads"
+# The grade: its configuration's lock, design and bench, then constraints,
+# taps, floorplan and pins on its stitched global placement, held to
+# release 1.2's footprint
+step grade_function signoff run signoff/tau_engine_1125.toml --only lock,design,bench --out "$out/signoff_grade_function" -j "$threads"
 finish grade_flow
 grade_placed=$grade_dir/6_scan_stitch.odb
 step grade_early signoff run signoff/tau_engine_1125.toml --early "$grade_placed" --out "$out/signoff_grade_early" -j "$threads"
@@ -113,17 +111,9 @@ step grade_floorplan env ODB="$grade_placed" FOOTPRINT=flow/footprint_1_2.tsv op
 step place_start_faults env GRADE_ODB="$grade_dir/4_scan_swap.odb" START_ODB="$flow_dir/5_global_place.odb" \
   BUILD_DIR="$out/place_start_faults" THREADS=2 bash scripts/tests/place_start_faults.sh
 
-# Release 1.6: the spare base's and the metal revision's configurations
-# (lock and design), constraints, taps, floorplan and pins on the spare
-# base's placed database, its spare map against the plan, the spare map's
-# and the mapping's planted faults, and the metal revision's patched
-# copies
-metal_dir=${METAL_DIR:-build/metal}
-step spare_function signoff run signoff/tau_engine_spare.toml --only lock,design --out "$out/signoff_spare_function" -j "$threads"
-step metal_src make metal-src METAL_DIR="$metal_dir"
-step metal_function signoff run signoff/tau_engine_metal.toml --only lock,design --out "$out/signoff_metal_function" -j "$threads"
-step metal_reset_x env RTL_ROOT="$metal_dir/src" RESET_X_BENCH="$metal_dir/src/tb/tau_reset_x_tb.sv" BUILD_DIR="$out/metal_reset_x" \
-  bash scripts/reset_x_check.sh
+# The spare base: constraints, taps, floorplan and pins on its placed
+# database, its spare map against the plan, and the spare map's and the
+# mapping's planted faults
 finish spare_flow
 spare_placed=$spare_dir/8_detail_place.odb
 step spare_early signoff run signoff/tau_engine_spare.toml --early "$spare_placed" --out "$out/signoff_spare_early" -j "$threads"

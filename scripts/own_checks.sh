@@ -61,6 +61,11 @@ fi
 if [ -n "${PLACE_START:-}" ]; then
   check place_start_source env OUT_DIR="$out/place_start" bash scripts/place_start_check.sh
 fi
+# Release 1.6's function: the request flops never change while the core's
+# synchronized REQ is high
+if [ -n "${REQUEST_HOLD:-}" ]; then
+  check request_hold env RTL_ROOT="${RTL_ROOT:-.}" BUILD_DIR="$out/request_hold" bash scripts/request_hold_check.sh
+fi
 # The spare base: its spare map held to the plan
 if [ -n "${SPARES_ODB:-}" ]; then
   check spares env ODB="$SPARES_ODB" $openroad_run scripts/check_spares.tcl

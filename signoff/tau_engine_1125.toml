@@ -1,7 +1,7 @@
 include = "signoff/tau_engine_1125.limits.toml"
-# Release 1.5: the 1.125 GHz speed grade. Release 1.3's function (the RTL
-# and bench with eco/'s patches, the bench paced at 1,125 cycles an event by
-# grade_1125/tb.patch), implemented from synthesis against 888 ps on
+# The 1.125 GHz speed grade. Release 1.6's function (the RTL and bench with
+# eco/'s and release_1_6/'s patches, the bench paced at 1,125 cycles an event
+# by grade_1125/tb.patch), implemented from synthesis against 888 ps on
 # release 1.2's footprint.
 design = "grade_1125/design.json"
 # About 75,000 cells flat, beyond the sizes the tools' time-outs are set for
@@ -73,7 +73,7 @@ reason = "the chains are stitched after global placement, so scan_out is tied lo
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_if.req_tag_reg"]
-reason = "the request's tag changes only when a request is issued, so it is held with the request while REQ is high, and the core takes it into its response only after the synchronized REQ starts the access"
+reason = "the request's tag changes only when a request is issued, which waits until the core's synchronized REQ is seen low on pclk, and REQ stays high until the core answers or drops READY, so the tag never changes while the core's synchronized REQ is high; the core takes it into its response only after that REQ starts the access"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -83,13 +83,13 @@ reason = "REQ of the four-phase handshake, synchronized by u_regs.u_req_sync"
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_if.req_*"]
-reason = "write, address and data are held while REQ is high and used only after the synchronized REQ starts the access"
+reason = "write, address and data are loaded only on an issue, which waits until REQ, the synchronized ACK and the core's synchronized REQ seen back on pclk are all low, and REQ stays high until the core answers or drops READY, so they never change while the core's synchronized REQ is high; the core uses them only after that REQ starts the access"
 
 # APB handshake, core_clk to pclk
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.response_tag_reg"]
-reason = "the response's tag is loaded with the read data and error before ACK rises and held until the next access; the pclk side compares it with its request's tag only on the synchronized ACK"
+reason = "the response's tag is loaded with the read data and error on the core_clk edge that raises ACK and held until the next access; ACK's two pclk synchronizer stages pass only after it has settled, and the pclk side compares it with its request's tag only on the synchronized ACK"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -97,16 +97,21 @@ from = ["u_regs.ack_reg", "u_regs.ready_reg"]
 reason = "ACK and READY of the handshake, synchronized by u_apb_if.u_ack_sync and u_apb_if.u_ready_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_req_sync.stage2_reg"]
+reason = "the core's synchronized REQ, sent back to pclk through u_apb_if.u_seen_sync so that no request is issued until the core has seen REQ low"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regs.response_*"]
-reason = "read data and error are held from before ACK rises until REQ falls, and are captured only on the synchronized ACK"
+reason = "read data and error are loaded on the core_clk edge that raises ACK and held until REQ falls; ACK's two pclk synchronizer stages pass only after they have settled, and they are captured only on the synchronized ACK"
 
 # Resets
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "presetn"]
 modes = ["func"]
-reason = "each reset is synchronized in its own domain by tau_reset_sync"
+reason = "each reset is synchronized in its own domain by tau_reset_sync, and presetn also on core_clk by u_staging_reset, which clears the weight row staging"
 
 # Activity for power: the full-load window of the workload run
 [power]
