@@ -93,11 +93,10 @@ step footprint_faults env ODB="$placed" FOOTPRINT=flow/footprint_1_2.tsv BUILD_D
   bash scripts/tests/footprint_faults.sh
 
 # Own checks on release 1.6's RTL: the four-state reset run, and the
-# request flops held while the core's synchronized REQ is high, seen to
-# fail on release 1.3's RTL
+# request flops held while the core's synchronized REQ is high, which also
+# runs on release 1.3's RTL and must fail there
 step reset_x env RTL_ROOT="$spare_dir/src" BUILD_DIR="$out/reset_x" bash scripts/reset_x_check.sh
-step request_hold env RTL_ROOT="$spare_dir/src" BUILD_DIR="$out/request_hold" bash scripts/request_hold_check.sh
-step request_hold_faults env BUILD_DIR="$out/request_hold_faults" bash scripts/tests/request_hold_faults.sh
+step request_hold_faults env BUILD_DIR="$out/request_hold_faults" THREADS="$threads" bash scripts/tests/request_hold_faults.sh
 step fetch_bound env BUILD_DIR="$out/fetch_bound" THREADS="$threads" bash scripts/tests/fetch_bound_faults.sh
 
 # The grade: its configuration's lock, design and bench, then constraints,

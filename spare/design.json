@@ -67,16 +67,11 @@
       "+test=backpressure +seed=5",
       "+test=apb +seed=6",
       "+test=core_reset +seed=7",
-      "+test=apb_reset +seed=8",
+      "+test=apb_reset,row_lost,row_kept +seed=8",
       "+test=resets +seed=9",
       "+test=apb_periods +seed=10",
-      "+test=apb_wait_limit +seed=11",
-      "+test=apb_late_answer +seed=12",
-      "+test=apb_stop_answer +seed=13",
-      "+test=apb_slow_answer +seed=14",
-      "+test=apb_request_hold +seed=15",
-      "+test=row_lost +seed=16",
-      "+test=row_kept +seed=17"
+      "+test=apb_wait_limit,apb_stop_answer +seed=11",
+      "+test=apb_late_answer,apb_request_hold,apb_slow_answer +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
