@@ -438,13 +438,15 @@ The spare base is run ``spare-01`` and the metal revision ``metal-04``
      - A second sign-off run starts beside the first only while the
        machine has the measured peak of one run free
        (``scripts/signoff_slot.sh``, 16,000 MB), and the spare base's
-       build starts once the grade's is routed. The islands stand on a
+       build starts once release 1.2's is routed. Release 1.6's
+       ``make signoff`` signs off two databases, the grade and the spare
+       base, and builds release 1.2's as their reference. The islands stand on a
        staggered grid. The measurement covers every changed endpoint.
      - the peak memory of the spare base's and the metal revision's
        sign-off runs in ``spare-01`` and ``metal-04`` (14,826 and 15,857
        MiB at four jobs);
-       the measurement table of ``metal-04``. The clean ``make signoff``
-       of the five databases has not run yet.
+       the measurement table of ``metal-04``; the clean ``make signoff``
+       of release 1.6 in ``build-02``
 
 Reset cases
 -----------

@@ -4,8 +4,8 @@ Engineering change: release 1.3
 Release 1.3 is a functional ECO on the signed-off database of release 1.2.
 It changes the APB interface so that every transfer that the core answers
 completes for any core_clk period from 941 ps to 10 ns, with pclk at 10 ns,
-and so that an answer to an earlier, timed-out request never completes a
-later transfer. Release 1.2's RTL, bench, constraints and flow scripts are
+and so that an answer to the request just before never completes a
+transfer. Release 1.2's RTL, bench, constraints and flow scripts are
 unchanged, so that ``make`` still rebuilds its database; the change is a
 patch applied to copies, and a scripted round of ECO stages on release
 1.2's final routed database.
@@ -35,7 +35,11 @@ must not depend on their ratio.
   the pclk side takes an answer only when the tags match. This mends the
   review's finding C13 (Design review, section Release 1.3): with core_clk stopped
   and restarted around a timeout, a late answer to write A could complete
-  write B with A's response.
+  write B with A's response. A one-bit tag tells only neighbouring
+  transfers apart, and release 1.3 raised the next request while the core
+  could still hold the old one, so a late answer could complete the
+  transfer two after it. Release 1.6 mends that in its own patch
+  (Inkberry-TAU releases, section Release 1.6).
 - A transfer to a core in reset, or with core_clk stopped, still ends with
   PSLVERR, now after 16 wait states.
 

@@ -97,22 +97,28 @@ function, clock period and the base layers.
      - APB wait limit of 16, request tag
      - 941 ps
      - release 1.2's, with 48 cells added by the ECO
-     - ``build/eco``, ``signoff/tau_engine_eco.toml``
+     - ``build/eco``, ``signoff/tau_engine_eco.toml``, at ``ee2ac57``
    * - 1.125 GHz grade (release 1.5)
      - release 1.3's
      - 888 ps
      - its own
+     - ``build/g1125``, ``signoff/tau_engine_1125.toml``, at ``ee2ac57``
+   * - 1.125 GHz grade (release 1.6)
+     - release 1.6's: release 1.3's with the APB handshake and row staging
+       fixed
+     - 888 ps
+     - its own
      - ``build/g1125``, ``signoff/tau_engine_1125.toml``
    * - spare base (release 1.6)
-     - release 1.3's
+     - release 1.6's
      - 941 ps
      - its own, with 55 spare islands
      - ``build/spare``, ``signoff/tau_engine_spare.toml``
-   * - metal revision (release 1.6)
+   * - metal revision (not released)
      - release 1.3's, electrons as seeds, ID 0x54415502
      - 941 ps
-     - the spare base's
-     - ``build/metal``, ``signoff/tau_engine_metal.toml``
+     - the spare base of release 1.3's function
+     - ``build/metal``, ``signoff/tau_engine_metal.toml``, at ``981822e``
 
 Software tells the revisions apart by the ID register, and the seed rule
 of each is in the interface's Revisions section.
@@ -331,6 +337,14 @@ answered only with core_clk at its functional rate, and with core_clk at
 10 ns every transfer of those releases times out with PSLVERR. The
 Inkberry-TAU interface, section APB transfers, gives the derivation.
 
+A request whose transfer ended at the limit stays up until the core answers
+it, and no new request is raised until the core's synchronized REQ, sent
+back to pclk, is low. So a late answer never completes a later transfer,
+and the request flops never change while the core can still start on them.
+A write that ended with PSLVERR while core_clk was stopped is performed
+once core_clk runs again. Releases 1.3 to 1.5 carry faults of this
+handshake, listed in Inkberry-TAU releases, section Release 1.6.
+
 Resets
 ------
 
@@ -354,9 +368,10 @@ order.
        PSLVERR or completes.
    * - presetn
      - 80 ns
-     - resets only the APB interface and forces apb_pready low at once.
-       Events keep flowing, and the core keeps its registers. A transfer in
-       flight is abandoned.
+     - resets the APB interface and the weight row staging, and forces
+       apb_pready low at once. Events keep flowing, and the core keeps its
+       other registers. A transfer in flight is abandoned, and a row must
+       be selected again by a WEIGHT_ROW write before its words are taken.
 
 The first APB transfer after either reset completes normally, because the
 APB side inserts wait states while the core recovers: after core_rst_n is

@@ -244,10 +244,12 @@ words and written whole. Software loads a row as follows:
 3. write WEIGHT_DATA0 to WEIGHT_DATA6 in any order, each setting its bit in WORD_MASK,
 4. write WEIGHT_DATA7, which commits the row when WORD_MASK is 0x7F and then clears WORD_MASK and ROW_VALID.
 
-Rewriting a staged word only replaces it. A row selection lost to presetn
-leaves ROW_VALID clear, or the old row's mask incomplete, so the commit ends
-with PSLVERR and no row is written silently. The weight memory keeps its
-contents through both resets.
+Rewriting a staged word only replaces it. A row may be left unfinished and
+completed later, across other transfers. presetn clears ROW_VALID and
+WORD_MASK, so after a presetn the words of a row are taken only after a
+new write to WEIGHT_ROW. A row selection lost to presetn therefore leaves
+ROW_VALID clear, the words and the commit end with PSLVERR, and no row is
+written. The weight memory keeps its contents through both resets.
 
 Where requests meet
 -------------------
@@ -360,9 +362,10 @@ cycles.
        from before it.
      - ``tau_regs`` ``ready``, ``response_data`` (not reset)
    * - presetn during an APB transfer
-     - The transfer is abandoned. A write may or may not take effect, and
-       the core keeps its registers.
-     - ``tau_apb_if`` ``reset``, ``tau_engine`` ``apb_pready``
+     - The transfer is abandoned. A write may or may not take effect, the
+       row staging is cleared, and the core keeps its other registers.
+     - ``tau_apb_if`` ``reset``, ``tau_engine`` ``apb_pready``,
+       ``tau_weight_mem`` ``staging_reset``
 
 Resets
 ------
@@ -378,8 +381,9 @@ flight, clears the registers, counters and row staging, and keeps the weight
 memory contents. cand_tready and tau_tvalid are low from the moment it is
 asserted. The first beat accepted after it starts a new event.
 
-presetn resets only the APB interface. Events keep flowing and the core's
-registers keep their values.
+presetn resets the APB interface and, through a synchronizer of its own on
+core_clk, the weight row staging (ROW_VALID and WORD_MASK). Events keep
+flowing and the core's other registers keep their values.
 
 APB transfers
 -------------
@@ -391,8 +395,17 @@ performs the access once, holds the read data and error and raises ACK. The
 pclk side synchronizes ACK, takes the held response into apb_prdata and
 apb_pslverr, raises apb_pready for one cycle and drops REQ in the same
 cycle. The core drops ACK once it sees REQ low. A new request is raised only
-when REQ and the synchronized ACK are both low and the synchronized READY is
-high.
+when REQ and the synchronized ACK are both low, the synchronized READY is
+high, and the core's synchronized REQ, sent back to pclk through a
+two-flop synchronizer, is low. So the request flops never change while
+the core can still start on them.
+
+A transfer that the core does not answer ends at the wait limit with
+PSLVERR, but its request stays up until the core answers it, and that
+answer completes nothing and only lowers REQ. A core reset drops it as
+well, because REQ falls while the synchronized READY is low. Until then no
+new request is raised, so later transfers end at the limit with PSLVERR
+and apb_prdata 0.
 
 Each request carries a one-bit tag, which the pclk side toggles when it
 raises REQ and holds with the request. The core loads the request's tag
@@ -419,7 +432,9 @@ the next edge. So, with C the core_clk period and P the pclk period:
 - ACK to apb_pready: at most P + 2P.
 - The return to zero of the previous transfer, REQ low to ACK low to the
   synchronized ACK low: at most C + 2C and then P + 2P, after which the next
-  request is raised.
+  request is raised. The core's synchronized REQ falls one core cycle
+  before ACK and passes a synchronizer of the same length, so waiting for
+  it adds nothing.
 - READY after core_rst_n is released: the reset synchronizer and READY take
   at most C + 2C, and READY's synchronizer P + 2P before a request is
   raised.
@@ -481,8 +496,8 @@ reached only when the release meets a clock edge. So an answer never races the t
 and a transfer that ends at the limit within the range was not performed by
 the core, unless a core reset met it, and then a write may or may not have
 taken effect as stated under Where requests meet. With core_clk slower than
-10 ns, or stopped, a transfer may end with PSLVERR after the core has
-performed it; no transfer ends OKAY without having been performed, or with
+10 ns, or stopped, a transfer may end with PSLVERR and still be performed
+by the core, before or after it ends; no transfer ends OKAY without having been performed, or with
 the data of another transfer. The limit counts every access-phase cycle,
 including those in which the interface is still held by its reset
 synchronizer.
@@ -491,8 +506,13 @@ After core_rst_n is released, the first request can be raised at most
 3C + 3P later, 60 ns with core_clk at 10 ns, 33 ns at 941 ps and 32.7 ns
 at 888 ps. After
 presetn is released the interface leaves its reset within 3 pclk cycles.
+With core_clk at 10 ns or faster, the core's synchronized REQ is low on
+pclk by then, since presetn lowered REQ within the 80 ns of its minimum
+length and the return takes at most 3C + 3P.
 A transfer made while the core is in reset, or with core_clk stopped,
-ends with PSLVERR after 16 wait states.
+ends with PSLVERR after 16 wait states. A request raised with core_clk
+stopped is performed once core_clk runs again, unless a core reset comes
+first, so a write that ended so can still take effect then.
 
 The core raises READY only after it has seen REQ low since its last reset,
 so a request that was high across a core reset is never performed, and it
@@ -513,8 +533,10 @@ apb_pready is low while presetn is asserted.
 Revisions
 ---------
 
-Every revision has the ports, timing and register map above. Two things
-differ between them, and software tells them apart by the ID register.
+Every revision has the ports, timing and register map above. The seed
+rule and the ID differ between them as below, and software tells them
+apart by the ID register. The APB handshake and the row staging above are
+release 1.6's.
 
 .. list-table::
    :header-rows: 1
@@ -525,11 +547,12 @@ differ between them, and software tells them apart by the ID register.
    * - release 1.2
      - 0x54415501
      - charged hadron (pid 0), photon (pid 3)
-   * - release 1.3, the 1.125 GHz grade (release 1.5), the spare base
-       (release 1.6)
+   * - release 1.3, the 1.125 GHz grade (releases 1.5 and 1.6), the spare
+       base (release 1.6)
      - 0x54415501
      - charged hadron (pid 0), photon (pid 3)
-   * - metal revision of the spare base (release 1.6)
+   * - metal revision of the spare base of release 1.3's function (not
+       released)
      - 0x54415502
      - charged hadron (pid 0), electron (pid 1), photon (pid 3)
 
@@ -538,5 +561,7 @@ step labels an electron still gets a seed. The constituents, the features
 and the tie rule of the seed list are the same in every revision, and an
 electron that is a seed is also a constituent of any other seed whose cone
 holds it. Release 1.3 changed only the APB wait limit, which the
-engineering change document describes.
+engineering change document describes, and release 1.6 only the APB
+handshake and the row staging. Inkberry-TAU releases, section Release 1.6,
+lists what the earlier releases do differently there.
 

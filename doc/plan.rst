@@ -794,8 +794,9 @@ which have only a typical view, take 10%.
      - the core domain: events in flight, registers, counters and row staging
      - cand_tready and tau_tvalid low
    * - presetn
-     - the APB clock (``u_apb_reset``)
-     - the APB handshake and completion state
+     - the APB clock (``u_apb_reset``) and core_clk (``u_staging_reset``)
+     - the APB handshake and completion state, and the weight row staging
+       (ROW_VALID and WORD_MASK)
      - apb_pready low
 
 Each reset must be held for at least 80 ns (8 pclk cycles) with both clocks
@@ -813,7 +814,7 @@ READY after the release.
 A reset of one domain alone is specified in the Inkberry-TAU interface,
 sections Resets, APB transfers and Where requests meet. In short, core_rst_n
 ends every event and keeps the weights, and presetn abandons the APB
-transfer in flight while events keep flowing.
+transfer in flight and clears the row staging while events keep flowing.
 
 The synchronized reset is ORed into the enable of every clock gate in front
 of reset flops (63 of the 82 gates), so that a closed gate cannot keep a
@@ -839,10 +840,14 @@ side raises REQ with the direction, address and write data held in flops.
 The core synchronizes REQ, performs the access in one cycle, loads the
 response and raises ACK. The pclk side synchronizes ACK, completes the
 transfer and drops REQ, and the core drops ACK when it sees REQ low. A new
-request waits until REQ and the synchronized ACK are both low. Each
-request carries a one-bit tag, toggled on each issue and held with the
-request; the core returns it with its held response, and the pclk side
-takes only an answer whose tag matches its request's (from release 1.3).
+request waits until REQ and the synchronized ACK are both low and the
+core's synchronized REQ, sent back through a two-flop synchronizer on the
+APB clock, is low as well. The request flops therefore never change while
+the core can still start on them. A transfer that ends at the wait limit
+leaves its request up until the core answers it, and that answer only
+lowers REQ. Each request carries a one-bit tag, toggled on each issue and
+held with the request; the core returns it with its held response, and
+the pclk side takes only an answer whose tag matches its request's.
 With core_clk at 941 ps a transfer after an idle cycle takes 3 wait states
 and one directly after another takes 4, weight writes included; with
 core_clk at 10 ns they take at most 6 and 10, and a weight commit directly
@@ -864,8 +869,10 @@ table and its derivation from the RTL's cycle counts.
        ``req_tag``
      - APB clock
      - core_clk
-     - held while REQ is high, used only after the synchronized REQ has
-       started the access; the tag changes only when a request is issued
+     - loaded only when a request is issued, which waits for the core's
+       synchronized REQ to be seen low, and held while REQ is high, so
+       they never change while the core's synchronized REQ is high; used
+       only after that REQ has started the access
    * - ACK (``u_regs.ack``)
      - core_clk
      - APB clock
@@ -874,28 +881,39 @@ table and its derivation from the RTL's cycle counts.
      - core_clk
      - APB clock
      - two-flop synchronizer ``u_apb_if.u_ready_sync``
+   * - the core's synchronized REQ (``u_regs.u_req_sync``)
+     - core_clk
+     - APB clock
+     - two-flop synchronizer ``u_apb_if.u_seen_sync``
    * - ``u_regs.response_data``, ``response_error``, ``response_tag``
      - core_clk
      - APB clock
-     - held from before ACK rises until the next access, captured or
-       compared only on the synchronized ACK
+     - loaded on the core_clk edge that raises ACK and held until the next
+       access; ACK's two synchronizer stages pass only after they have
+       settled, and they are captured or compared only on the synchronized
+       ACK
    * - core_rst_n
      - port
      - core_clk
      - ``u_core_reset``
    * - presetn
      - port
-     - APB clock
-     - ``u_apb_reset``
+     - APB clock, core_clk
+     - ``u_apb_reset``, ``u_staging_reset``
 
 READY is low in core reset and rises only once the core has seen REQ low,
 so a request left from before a reset is never performed. The pclk side
 raises REQ only while the synchronized READY is high, and no later than
 the 7th wait state (wait count 6, ISSUE_LIMIT), so that a request it raises
 is answered by the 15th at any core_clk period up to 10 ns. At 16 wait
-states it ends the transfer with PSLVERR and drops REQ, and a transfer
-that ends so within that range was never performed unless a core reset met
-it. Releases up to 1.2 raised REQ no later than the 5th wait state and
+states it ends the transfer with PSLVERR. REQ then stays up until the core
+answers, or until the synchronized READY is low, and it falls with the
+timeout when READY is already low. Within that range a transfer ends so
+only when a core reset meets it, and it was then never performed. With
+core_clk stopped or slower than 10 ns, the core performs the held request
+once it runs, and transfers end at the limit until then. The core's
+synchronized REQ falls one core cycle before ACK, so waiting for it adds
+nothing to the wait states after an answered transfer. Releases up to 1.2 raised REQ no later than the 5th wait state and
 ended a transfer at 8, which covered core_clk at 941 ps only. After
 core_rst_n is released the first request can be raised at most
 3 core_clk plus 3 pclk periods later (60 ns with core_clk at 10 ns), and no
@@ -904,7 +922,8 @@ The read data and error registers are not reset, so a core reset cannot
 change a response while pclk captures it.
 
 The functional constraints bound every path from the request flops to
-core_clk, and from the ACK, READY and response flops to pclk, to 941 ps
+core_clk, and from the ACK, READY, response and synchronized REQ flops to
+pclk, to 941 ps
 without clock latency, and remove their hold checks. The core uses the held
 values two core cycles after its synchronizer first sees REQ, so the bound
 leaves them a full cycle to settle, and the return paths have the two pclk
@@ -1620,7 +1639,8 @@ port budgets in ps, the SLVT, idle-power, drop and chain limits. Events
 still arrive once per 1,000 ns, which is 1,125 cycles at 888 ps, and the
 same RTL takes 768 cycles per event back to back.
 
-The grade has release 1.3's function (the RTL with the ECO's patch) and is
+The grade has release 1.6's function (the RTL with the ECO's patch and
+release 1.6's fix of the APB handshake and row staging) and is
 implemented from synthesis in its own build folder, with its own sign-off
 configuration. It is a drop-in for release 1.2: the same die (201.69 by
 134.46 um), the same pins by name, layer, shape and position, the same 18
@@ -1761,13 +1781,13 @@ Spare cells and a metal revision
 A fault found after the base layers are committed can only be fixed in the
 metal layers, and only with spare cells in the base. Release 1.2's base
 has none, and release 1.3's change needed 48 new cells and new places, so
-it was a base change. Release 1.6 therefore ships two databases: a spare
-base with release 1.3's function, and its first metal revision.
+it was a base change. So the 941 ps database of release 1.6 is a spare
+base, and a later change of its function can be a metal revision.
 
 The spare base
 ~~~~~~~~~~~~~~
 
-The spare base is a full implementation of release 1.3's function at 941
+The spare base is a full implementation of release 1.6's function at 941
 ps on release 1.2's footprint, built the way the 1.125 GHz grade is: the
 die, the macros and every pin fixed from ``flow/footprint_1_2.tsv``, no
 ``place_pins``, and global placement started from release 1.2's register
@@ -1890,7 +1910,10 @@ The metal revision
 
 The metal revision changes the specification in two places (see the
 interface's Revisions): a seed may also be an electron (pid 1), and ID
-reads 0x54415502. The RTL, model, generated cases and benches are patched
+reads 0x54415502. It was made on the spare base of release 1.3's function
+(commit 981822e) and is not part of release 1.6, whose spare base has the
+handshake fix and so other net names. The same change on release 1.6's
+base needs its netlist edits found again. The RTL, model, generated cases and benches are patched
 in copies (``metal/``), and the patched RTL synthesized with the frozen
 settings is the reference for equivalence. The change on the netlist is
 written by hand (``metal/netlist.patch``), mapped on spares by
@@ -1959,6 +1982,34 @@ stream rules, the reset behaviour of the ports and the APB wait limit.
        reset in each pclk cycle of a write and of a read, followed by a
        transfer in the first cycle after it
 
+Release 1.6's bench (``release_1_6/tb.patch`` on the copies, after eco/'s)
+adds five tests to existing runs, so that the configurations keep 12 runs.
+A run may name several tests, which run one after another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test, in run
+     - Checks
+   * - ``apb_stop_answer``, in ``+test=apb_wait_limit,apb_stop_answer``
+     - a weight write whose core_clk stops between its start and its
+       answer (12 stop points, 4 inside that window), then a read of
+       WEIGHT_ROW and a read of SEED_PT_MIN with core_clk restarted three
+       pclk cycles after its setup phase: no read may end OKAY with a value
+       that no earlier transfer allows
+   * - ``apb_request_hold``, ``apb_slow_answer``, in
+       ``+test=apb_late_answer,apb_request_hold,apb_slow_answer``
+     - core_clk stopped after its synchronizer has passed REQ and restarted
+       after the next transfer's setup, six times; 120 seeded register and
+       weight transfers at core_clk 200 ns against a register model, in
+       which a write that ended with PSLVERR may or may not have taken
+       effect until a later read settles it
+   * - ``row_lost``, ``row_kept``, in ``+test=apb_reset,row_lost,row_kept``
+     - a WEIGHT_ROW write lost to presetn after three words of the row
+       before it: STATUS reads 0 and every word and the commit end with
+       PSLVERR, and events show the old row unchanged; a half-staged row
+       with other transfers and a stopped core_clk in between still commits
+
 The sign-off reads FIGURE cycles_per_event as bench_cycles_per_event,
 against the limit of 1,062. The workload run gives 768 and BENCH PASS.
 
@@ -1975,6 +2026,14 @@ Our own checks each have a fault script that must see them fail.
        control output is unknown once its reset has acted, with APB reads,
        one event and a second reset
      - ``scripts/tests/reset_x_faults.sh`` removes one reset at a time
+   * - ``scripts/request_hold_check.sh``
+     - release 1.6's function: a Verilator run of the bench inside
+       ``tb/tau_request_hold_tb.sv``, which fails when a request flop
+       changes while the core's synchronized REQ is high, over
+       ``apb_request_hold``, ``apb_stop_answer`` and ``apb_slow_answer``
+     - ``scripts/tests/request_hold_faults.sh`` runs it on release 1.3's
+       RTL with release 1.6's bench, where it must find changes in all
+       three
    * - ``tb/tau_fetch_bound_tb.sv``
      - the fetch bound of 4 cycles on every bank, port and buffer, and the
        features and header of every job

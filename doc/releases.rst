@@ -7,37 +7,51 @@ lands it and the run that made its figures, and compares those figures
 with the release before. The run records in ``runs/`` give the tool's own
 lines. The targets of the current release are in the README.
 
-Release 1.6 (in progress)
--------------------------
+Release 1.6
+-----------
 
-Release 1.6 adds two databases on release 1.2's footprint: a spare base of
-release 1.3's function at 941 ps with 2,365 spare cells in 55 islands, and
-its first metal revision, which makes electrons seed candidates and reads
-ID 0x54415502 by rewiring spares in the metal layers alone. The plan is the
-plan's section Spare cells and a metal revision, the review of it the
-design review's section Release 1.6, and the change the engineering change
-document's section Metal-only change. The records are ``spare-01`` and
-``metal-01`` to ``metal-04``.
+Release 1.6 fixes three faults of the APB crossing and the row staging
+that releases 1.3 to 1.5 carry, and hands over two databases with the
+fixed function on release 1.2's footprint: the 1.125 GHz grade (888 ps)
+and a spare base at 941 ps with 2,365 spare cells in 55 islands, so that a
+later fault can be fixed in metal alone. Both are new runs from
+synthesis. The fix is ``release_1_6/rtl.patch``, applied to copies after
+``eco/``'s patches, with its tests in ``release_1_6/tb.patch``.
 
-Both databases were built from the working tree and give SIGNOFF PASS:
-the spare base with 29 checks (``spare-01``, frozen 4 of 4, own checks 11
-of 11), and the metal revision with 29 checks (``metal-04``, frozen 6 of 6
-on the base layers, goals 7 of 7 with 0 cells added, removed, moved or
-resized and 13 nets rerouted, own checks 10 of 10). CI (``make ci`` at 4
-threads from a fresh clone of ``6a00ee6`` with an empty ``build/``) passed
-28 of 28 steps in 1,652 s, of them the spare base's flow through detailed
-placement 758 s beside the others. The release is not cut. What stays open
-for it:
+The faults, each with a bench run that fails on release 1.3's RTL:
 
-- One clean ``make signoff`` of the five databases from a fresh clone,
-  timed, with releases 1.2, 1.3 and 1.5 byte for byte (the ``final.def``
-  checksums of ``build-01``), then ``--release`` for the two new
-  configurations at the commit that lands the figures.
-- The spare pool is 3.4% of the cells against the plan's first estimate of
-  about 1% (the plan says why), and its spare flops have never been used.
-- ``flow/common.tcl`` changed for the spare flops (the chain and constraint
-  checks), so release 1.2's stages all run again; their databases should
-  come out byte for byte, which only the clean build shows.
+- After a transfer ended at the wait limit, the pclk side raised the next
+  request at once, although the core could still hold the old one (its
+  synchronized REQ high, or a weight write waiting for write_done). The
+  one-bit tag tells only neighbouring transfers apart, so the answer to a
+  transfer could complete the transfer two after it, as OKAY with the
+  wrong data. This needs core_clk stopped or slower than 10 ns.
+- For the same reason the request flops could be loaded while the core's
+  synchronized REQ was high, so the core could decode a mix of two
+  requests and write a register or weight word that no transfer named.
+- A WEIGHT_ROW write lost to presetn left the previous row's staging in
+  place, so the words meant for the new row completed the old one and its
+  commit ended OKAY.
+
+The pclk side now keeps a request up after its transfer ends at the limit,
+until the core answers it or drops READY, and raises a new request only
+when the core's synchronized REQ, sent back through a two-flop
+synchronizer, is low. presetn, synchronized on core_clk, clears ROW_VALID
+and WORD_MASK. Within the specified range (core_clk 888 ps to 10 ns) the
+wait-state table, the limit of 16, ISSUE_LIMIT and the times after each
+reset are unchanged. Releases up to 1.2 carry the row staging fault too,
+and their late answers could complete even the next transfer, which
+release 1.3 mended with the tag (design review finding C13).
+
+@@FIGURES@@
+
+Release 1.3's ECO flow and the metal revision stay in the tree but outside
+``make signoff`` and CI. Release 1.3's database and release 1.5's grade
+are rebuilt at ``ee2ac57``. The metal revision (electrons as seeds, ID
+0x54415502, records ``spare-01`` and ``metal-01`` to ``metal-04``) was made
+on the spare base of release 1.3's function and runs at ``981822e``; its
+netlist patch names nets that release 1.6's spare base does not have, so
+it is not part of this release.
 
 Release 1.5
 -----------
@@ -588,7 +602,8 @@ Release 1.2 changed one module for power, from the power breakdown of
 through a clock gate of their own, which opens on a count pulse or reset.
 The outline stays the one fixed at freeze (the flow's ``CORE_WIDTH``).
 Release 1.3 changes the RTL only through the ECO's patch in ``eco/``,
-applied to a copy.
+applied to a copy, and release 1.6 through ``release_1_6/``'s, applied
+after it, each from failing tests.
 
 At freeze the scan-swapped netlist has 9,972 um² of standard cells and the
 macros 3,898.5 um², which at 54% starting utilization gives a 3:2 die of

@@ -118,9 +118,12 @@ foreach arc $late_arcs {
     lappend crossing "$related to $pin"
   }
 }
+# presetn is synchronized on pclk for the APB interface and on core_clk for
+# the weight row staging, so it has a check against each clock
+set two_clock_resets {presetn}
 set shared {}
 dict for {pin clocks} $related_clocks {
-  if {[dict size $clocks] > 1} {
+  if {[dict size $clocks] > 1 && $pin ni $two_clock_resets} {
     lappend shared "$pin on [join [dict keys $clocks] { and }]"
   }
 }
