@@ -359,3 +359,14 @@ and macros (3,898.5 um² of macros come on top).
      - 0 (router and deck), routing, drc and lvs clean
      - 10,441
      - ``metal-04.rst``
+   * - grade-04
+     - release 1.6's 1.125 GHz grade, a new run of release 1.6's function
+       (APB handshake and row staging fixed) in ``build-02``; SIGNOFF
+       PASS (29 checks, frozen 4 of 4, goals 2 of 2), own checks 11 of 11
+     - +33.1 (sign-off)
+     - 0
+     - +10.1
+     - 0
+     - 0 (router and deck)
+     - 10,313
+     - ``build-02.rst``
