@@ -43,7 +43,39 @@ reset are unchanged. Releases up to 1.2 carry the row staging fault too,
 and their late answers could complete even the next transfer, which
 release 1.3 mended with the tag (design review finding C13).
 
-@@FIGURES@@
+Both databases are new runs of ``build-02`` (record ``runs/build-02.rst``),
+from committed files in a fresh clone with an empty ``build/``, with the
+same locked limits as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Spare base, 941 ps (``spare-02``)
+     - 1.125 GHz grade, 888 ps (``grade-04``)
+   * - Sign-off (``make signoff``)
+     - sign-off run not finished; own checks 12 of 12
+     - SIGNOFF PASS, 29 checks, frozen 4 of 4, goals 2 of 2; own checks
+       11 of 11
+   * - Setup at SS (TT, FF)
+     - see the sign-off run of spare-02
+     - +33.1 ps (+149.4, +202.0); release 1.5: +31.5 ps
+   * - Hold, func and shift, SS TT FF
+     - see the sign-off run of spare-02
+     - +26.4/+17.2/+10.1 and +16.7/+11.8/+10.1 ps; 1,410 HB delay cells
+   * - Data slew; clock slew at TT; port skew
+     - see the sign-off run of spare-02
+     - 254 ps; 48.8 ps; 18.2 ps
+   * - SLVT; idle ratio; power at TT
+     - see the sign-off run of spare-02
+     - 3.62%; 11.64%; 49.94 mW (34.76 mW macro estimates)
+
+Release 1.2's database, built in the same make as the reference of both,
+came out byte for byte (``final.def`` md5 ``dd9411f4...``).
+
+The release is not cut: ``--release`` has not run for the two
+configurations, and ``make ci`` has not run at the commit that lands these
+figures.
 
 Release 1.3's ECO flow and the metal revision stay in the tree but outside
 ``make signoff`` and CI. Release 1.3's database and release 1.5's grade

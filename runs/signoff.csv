@@ -22,19 +22,19 @@ tau_engine_1125,bench_full_end_ns,146575
 tau_engine_1125,bench_full_start_ns,135586
 tau_engine_1125,bench_idle_end_ns,152040
 tau_engine_1125,bench_idle_start_ns,146840
-tau_engine_1125,cell_area_um2,10288.3
+tau_engine_1125,cell_area_um2,10313.5
 tau_engine_1125,core_area_um2,25685.7
 tau_engine_1125,die_area_um2,27119.2
-tau_engine_1125,excepted_endpoints,290
+tau_engine_1125,excepted_endpoints,296
 tau_engine_1125,exceptions,16
-tau_engine_1125,hold_slack_ns,0.009239
+tau_engine_1125,hold_slack_ns,0.010053
 tau_engine_1125,max_delays_ns,10.888
 tau_engine_1125,period_ns,0.888
-tau_engine_1125,power_mw,49.9304
-tau_engine_1125,setup_slack_ns,0.031521
-tau_engine_1125,synth_cells,69698
-tau_engine_1125,timed_endpoints,45414
-tau_engine_1125,wire_length_um,541519
+tau_engine_1125,power_mw,49.9376
+tau_engine_1125,setup_slack_ns,0.033118
+tau_engine_1125,synth_cells,69901
+tau_engine_1125,timed_endpoints,45429
+tau_engine_1125,wire_length_um,541581
 tau_engine_eco,bench_cycles_per_event,768
 tau_engine_eco,bench_full_end_ns,147105
 tau_engine_eco,bench_full_start_ns,136112
