@@ -54,20 +54,20 @@ same locked limits as before:
      - Spare base, 941 ps (``spare-02``)
      - 1.125 GHz grade, 888 ps (``grade-04``)
    * - Sign-off (``make signoff``)
-     - sign-off run not finished; own checks 12 of 12
+     - SIGNOFF PASS, 29 checks, frozen 4 of 4, goals 2 of 2; own checks 12 of 12
      - SIGNOFF PASS, 29 checks, frozen 4 of 4, goals 2 of 2; own checks
        11 of 11
    * - Setup at SS (TT, FF)
-     - see the sign-off run of spare-02
+     - +33.6 ps, TNS 0 (+176.2, +233.6 ps)
      - +33.1 ps (+149.4, +202.0); release 1.5: +31.5 ps
    * - Hold, func and shift, SS TT FF
-     - see the sign-off run of spare-02
+     - func +26.6/+16.6/+10.0, shift +13.4/+11.8/+10.0 ps; 1,181 HB delay cells (the islands' 330 spare HB1 not counted)
      - +26.4/+17.2/+10.1 and +16.7/+11.8/+10.1 ps; 1,410 HB delay cells
    * - Data slew; clock slew at TT; port skew
-     - see the sign-off run of spare-02
+     - 258 ps; 56.0 ps; 18.5 ps
      - 254 ps; 48.8 ps; 18.2 ps
    * - SLVT; idle ratio; power at TT
-     - see the sign-off run of spare-02
+     - 3.13%; 11.40%; 49.78 mW (34.76 mW macro estimates)
      - 3.62%; 11.64%; 49.94 mW (34.76 mW macro estimates)
 
 Release 1.2's database, built in the same make as the reference of both,

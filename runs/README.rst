@@ -370,3 +370,13 @@ and macros (3,898.5 um² of macros come on top).
      - 0 (router and deck)
      - 10,313
      - ``build-02.rst``
+   * - spare-02
+     - release 1.6's spare base, a new run of release 1.6's function with
+       55 islands of 2,365 spares in ``build-02``; SIGNOFF PASS, 29 checks, frozen 4 of 4, goals 2 of 2; own checks 12 of 12
+     - +33.6 (sign-off)
+     - 0
+     - +10.0
+     - 0
+     - 0 (router and deck)
+     - 10,458
+     - ``build-02.rst``

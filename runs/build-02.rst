@@ -37,9 +37,10 @@ stages that an earlier one had finished with the same inputs:
    the next step once it started);
 2. ``make grade-gds`` at ``e36da2e``, whose bench patch held only the two
    changed expectations (the grade through its GDS, 6,350 s);
-3. ``make signoff`` at ``aa20e44`` with the final bench. Its synthesis of
-   the grade gave the same netlist again, so every later grade stage was
-   kept, and the spare base was built in it.
+3. ``make signoff`` at ``aa20e44`` with the final bench, 10,075 s. Its
+   synthesis of the grade gave the same netlist again, so every later
+   grade stage was kept, and the spare base was built in it from
+   synthesis, then both were signed off.
 
 A first ``make signoff`` at ``7a9734a`` stopped at the grade's views. The
 views read-back (``scripts/check_views_model.tcl``) allowed no input with
@@ -66,10 +67,11 @@ The make's summary and the verdicts:
 
    signoff-1125   pass in 3080 s, log build/signoff/signoff-1125.log
    own-1125       pass in 750 s, log build/signoff/own-1125.log
-   see the sign-off run of spare-02
+   signoff-spare  pass in 2859 s, log build/signoff/signoff-spare.log
+   own-spare      pass in 642 s, log build/signoff/own-spare.log
 
    SIGNOFF PASS tau_engine_1125: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-   see the sign-off run of spare-02
+   SIGNOFF PASS tau_engine_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
    own checks: the grade 11 of 11, the spare base 12 of 12 (request_hold,
    spares, abstract, footprint and place start included)
@@ -81,25 +83,25 @@ The make's summary and the verdicts:
      - Spare base (``spare-02``)
      - Grade (``grade-04``)
    * - Setup at SS (TT, FF)
-     - see the sign-off run of spare-02
+     - +33.6 ps, TNS 0 (+176.2, +233.6 ps)
      - +33.1 ps (+149.4, +202.0)
    * - Hold, func and shift
-     - see the sign-off run of spare-02
+     - func +26.6/+16.6/+10.0, shift +13.4/+11.8/+10.0 ps; 1,181 HB delay cells (the islands' 330 spare HB1 not counted)
      - func +26.4/+17.2/+10.1, shift +16.7/+11.8/+10.1 ps; 1,410 HB delay cells
    * - Data slew and capacitance at SS
-     - see the sign-off run of spare-02
+     - 258 ps; 15.6 of 23.0 fF
      - 254 ps; 13.8 of 23.0 fF
    * - Clock slew at TT; port skew
-     - see the sign-off run of spare-02
+     - 56.0 ps; 18.5 ps (limit 47.05)
      - 48.8 ps; 18.2 ps
    * - SLVT; idle ratio; power at TT
-     - see the sign-off run of spare-02
+     - 3.13%; 11.40%; 49.78 mW (34.76 mW macro estimates)
      - 3.62%; 11.64%; 49.94 mW (34.76 mW macro estimates)
    * - Static drop
-     - see the sign-off run of spare-02
+     - 1.69% at worst (11.8 mV)
      - 1.69% at worst (11.8 mV)
    * - Scan
-     - see the sign-off run of spare-02
+     - 1,331 and 1,332 flops, all 8 shift, 110 spare flops left out
      - 1,331 and 1,332 flops, all 8 shift
 
 Against release 1.5's grade (``grade-03``, release 1.3's function) the new

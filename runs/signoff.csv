@@ -76,16 +76,16 @@ tau_engine_spare,bench_full_end_ns,147105
 tau_engine_spare,bench_full_start_ns,136112
 tau_engine_spare,bench_idle_end_ns,152645
 tau_engine_spare,bench_idle_start_ns,147445
-tau_engine_spare,cell_area_um2,10460.6
+tau_engine_spare,cell_area_um2,10457.9
 tau_engine_spare,core_area_um2,25685.7
 tau_engine_spare,die_area_um2,27119.2
-tau_engine_spare,excepted_endpoints,290
+tau_engine_spare,excepted_endpoints,296
 tau_engine_spare,exceptions,16
-tau_engine_spare,hold_slack_ns,0.007132
+tau_engine_spare,hold_slack_ns,0.010024
 tau_engine_spare,max_delays_ns,10.941
 tau_engine_spare,period_ns,0.941
-tau_engine_spare,power_mw,49.7538
-tau_engine_spare,setup_slack_ns,0.036846
-tau_engine_spare,synth_cells,69698
-tau_engine_spare,timed_endpoints,45418
-tau_engine_spare,wire_length_um,543020
+tau_engine_spare,power_mw,49.7774
+tau_engine_spare,setup_slack_ns,0.033626
+tau_engine_spare,synth_cells,69901
+tau_engine_spare,timed_endpoints,45431
+tau_engine_spare,wire_length_um,544288

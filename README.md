@@ -25,20 +25,20 @@ spare base's (`spare-02`), and the own checks on each.
 
 | Target | Specification | Spare base, 941 ps (`spare-02`) | 1.125 GHz grade, 888 ps (`grade-04`) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, frozen table against release 1.2's footprint, own checks | sign-off run not finished; own checks 12 of 12 | SIGNOFF PASS, 29 checks, frozen 4 of 4, goals 2 of 2; own checks 11 of 11 |
-| Setup, func, SS (TT, FF) | no negative slack, at least +10 ps at SS | see the sign-off run of spare-02 | +33.1 ps, TNS 0 (+149.4, +202.0 ps) |
-| Hold, func and shift, SS TT FF | no negative slack; hold cells at most 2,400 | see the sign-off run of spare-02 | func +26.4/+17.2/+10.1, shift +16.7/+11.8/+10.1 ps; 1,410 HB delay cells |
-| Data slew, capacitance at SS | at most 304 ps; Liberty and SDC limits | see the sign-off run of spare-02 | 254 ps; 13.8 of 23.0 fF |
-| Clock slew at TT; port skew | at most 60 ps; 5% of the period | see the sign-off run of spare-02 | 48.8 ps; 18.2 ps (limit 44.4) |
-| SLVT; idle power; power at TT | at most 32%; 15% of full load; at most 50.1 mW | see the sign-off run of spare-02 | 3.62%; 11.64%; 49.94 mW (34.76 mW macro estimates) |
-| Static IR drop | at most 3% a rail | see the sign-off run of spare-02 | 1.69% at worst (11.8 mV) |
+| Sign-off | SIGNOFF PASS, frozen table against release 1.2's footprint, own checks | SIGNOFF PASS, 29 checks, frozen 4 of 4, goals 2 of 2; own checks 12 of 12 | SIGNOFF PASS, 29 checks, frozen 4 of 4, goals 2 of 2; own checks 11 of 11 |
+| Setup, func, SS (TT, FF) | no negative slack, at least +10 ps at SS | +33.6 ps, TNS 0 (+176.2, +233.6 ps) | +33.1 ps, TNS 0 (+149.4, +202.0 ps) |
+| Hold, func and shift, SS TT FF | no negative slack; hold cells at most 2,400 | func +26.6/+16.6/+10.0, shift +13.4/+11.8/+10.0 ps; 1,181 HB delay cells (the islands' 330 spare HB1 not counted) | func +26.4/+17.2/+10.1, shift +16.7/+11.8/+10.1 ps; 1,410 HB delay cells |
+| Data slew, capacitance at SS | at most 304 ps; Liberty and SDC limits | 258 ps; 15.6 of 23.0 fF | 254 ps; 13.8 of 23.0 fF |
+| Clock slew at TT; port skew | at most 60 ps; 5% of the period | 56.0 ps; 18.5 ps (limit 47.05) | 48.8 ps; 18.2 ps (limit 44.4) |
+| SLVT; idle power; power at TT | at most 32%; 15% of full load; at most 50.1 mW | 3.13%; 11.40%; 49.78 mW (34.76 mW macro estimates) | 3.62%; 11.64%; 49.94 mW (34.76 mW macro estimates) |
+| Static IR drop | at most 3% a rail | 1.69% at worst (11.8 mV) | 1.69% at worst (11.8 mV) |
 | Die, footprint | at most 27,120 um²; release 1.2's die, macros and pins | 27,119 um²; 0 of 18 macros and 0 of 237 pins differ | 27,119 um²; 0 of 18 macros and 0 of 237 pins differ |
 | Rate, fetch bound | at most 1,062 cycles (1,125 at 888 ps) per event; 4 cycles | 768 cycles per event back to back; 4 cycles | 768; 4 cycles |
-| Scan | 8 chains within 10%, each shifts | see the sign-off run of spare-02 | 1,331 and 1,332 flops, all 8 shift |
-| Routing, DRC, LVS, equivalence, gate-level bench | clean; passes on both netlists | see the sign-off run of spare-02 | 0 router markers, DRC 0 judged markers, LVS 7 of 7, equivalence passed, 24 of 24 gate-level runs |
+| Scan | 8 chains within 10%, each shifts | 1,331 and 1,332 flops, all 8 shift, 110 spare flops left out | 1,331 and 1,332 flops, all 8 shift |
+| Routing, DRC, LVS, equivalence, gate-level bench | clean; passes on both netlists | 0 router markers, DRC 0 judged markers, LVS 7 of 7, equivalence passed, 24 of 24 gate-level runs | 0 router markers, DRC 0 judged markers, LVS 7 of 7, equivalence passed, 24 of 24 gate-level runs |
 | APB crossing | no late answer completes a later transfer; request flops held while the core's synchronized REQ is high; a lost row selection writes no row | the bench's 12 runs with the five new tests, and the request check, pass; each new test but two fails on release 1.3's RTL | the same |
 | Mutants; coverage | 85% of 30, 70% of 20 in control; 90% | 28 of 30, 19 of 20; 100% lines, 99.7% branches | the same |
-| Spares | reach 20 um, the plan's mix | see the sign-off run of spare-02 | none |
+| Spares | reach 20 um, the plan's mix | 55 islands, 2,365 spares (110 flops), every cell within 18.2 um of a spare | none |
 
 The limits of 304 ps, +10 ps, 50.1 mW and 2,400 hold cells are release
 goals. The design is flat, so sign-off's timing is its flat timing, and the
