@@ -435,8 +435,10 @@ so the 2,088 writes of all 8 models take about 125 us at 100 MHz.
 To reload weights while the engine is running, software clears ENABLE,
 waits until STATUS.BUSY reads 0, loads the rows and sets ENABLE again. The
 event being received when ENABLE is cleared completes normally. A commit
-that ends with PSLVERR wrote nothing, and the row is loaded again from its
-WEIGHT_ROW write. SEED_PT_MIN and SCORE_MIN may be written at any time and
+that ends with PSLVERR at the wait limit may still have written the row, if
+a core reset met it or core_clk ran slower than 10 ns or stopped (Inkberry-TAU
+interface, sections APB transfers and Where requests meet), so the row is
+loaded again from its WEIGHT_ROW write. SEED_PT_MIN and SCORE_MIN may be written at any time and
 apply from the next event's first beat.
 
 The weight memory keeps its contents through both resets. It loses them in

@@ -222,14 +222,17 @@ sent, and while any descriptor is held. The counters are 32 bits, wrap at
 by core_rst_n. A read of a counter while it counts is covered under Where
 requests meet.
 
-An APB transfer ends with PSLVERR, and changes nothing, in these cases:
+An APB transfer ends with PSLVERR in these cases:
 
 - an address that is not in the table (read data 0),
 - a write to ID, STATUS or a counter,
 - a write to WEIGHT_ROW or WEIGHT_DATA while ENABLE or BUSY is 1,
 - a write to WEIGHT_DATA while ROW_VALID is 0,
 - a write to WEIGHT_DATA7 while WORD_MASK is not 0x7F,
-- a transfer that the core does not answer within the wait limit (below).
+- a transfer that the core does not answer within the wait limit.
+
+In the first five cases the transfer changes nothing. What a transfer that
+ends at the wait limit may have changed is stated under APB transfers.
 
 A read of WEIGHT_DATA returns 0 without an error.
 

@@ -909,7 +909,8 @@ is answered by the 15th at any core_clk period up to 10 ns. At 16 wait
 states it ends the transfer with PSLVERR. REQ then stays up until the core
 answers, or until the synchronized READY is low, and it falls with the
 timeout when READY is already low. Within that range a transfer ends so
-only when a core reset meets it, and it was then never performed. With
+only when a core reset meets it, and a write may then have taken effect,
+as under Where requests meet in the interface. With
 core_clk stopped or slower than 10 ns, the core performs the held request
 once it runs, and transfers end at the limit until then. The core's
 synchronized REQ falls one core cycle before ACK, so waiting for it adds
