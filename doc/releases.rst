@@ -73,9 +73,9 @@ same locked limits as before:
 Release 1.2's database, built in the same make as the reference of both,
 came out byte for byte (``final.def`` md5 ``dd9411f4...``).
 
-The release is not cut: ``--release`` has not run for the two
-configurations, and ``make ci`` has not run at the commit that lands these
-figures.
+Both configurations give SIGNOFF PASS with ``--release`` at ``9f04ee3``,
+30 checks each, the record 20 of 20 (``runs/build-02.rst``, The release
+runs), and CI passed at ``18f44eb``, the commit that landed the figures.
 
 Release 1.3's ECO flow and the metal revision stay in the tree but outside
 ``make signoff`` and CI. Release 1.3's database and release 1.5's grade

@@ -362,7 +362,8 @@ and macros (3,898.5 um² of macros come on top).
    * - grade-04
      - release 1.6's 1.125 GHz grade, a new run of release 1.6's function
        (APB handshake and row staging fixed) in ``build-02``; SIGNOFF
-       PASS (29 checks, frozen 4 of 4, goals 2 of 2), own checks 11 of 11
+       PASS (29 checks, frozen 4 of 4, goals 2 of 2), own checks 11 of 11;
+       30 checks with ``--release`` at ``9f04ee3`` (record 20 of 20)
      - +33.1 (sign-off)
      - 0
      - +10.1
@@ -372,7 +373,8 @@ and macros (3,898.5 um² of macros come on top).
      - ``build-02.rst``
    * - spare-02
      - release 1.6's spare base, a new run of release 1.6's function with
-       55 islands of 2,365 spares in ``build-02``; SIGNOFF PASS, 29 checks, frozen 4 of 4, goals 2 of 2; own checks 12 of 12
+       55 islands of 2,365 spares in ``build-02``; SIGNOFF PASS, 29 checks, frozen 4 of 4, goals 2 of 2; own checks 12 of 12;
+       30 checks with ``--release`` at ``9f04ee3`` (record 20 of 20)
      - +33.6 (sign-off)
      - 0
      - +10.0

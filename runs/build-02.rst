@@ -118,6 +118,30 @@ route took about 30 min and its ECO stage about 40 min, and the grade's
 detailed route 1,829 s beside release 1.2's.
 
 
+The release runs
+----------------
+
+At ``9f04ee3``, whose changes since the build are to documents and records
+only, from a clone of it with ``build/`` linked to this build's folder, the
+two runs side by side at 4 jobs each (45 min each), each with its own
+``--out``:
+
+.. code-block:: text
+
+   signoff run signoff/tau_engine_1125.toml -D flow=build/g1125 -D start=build/flow --release -j 4 --out build/signoff/release16_1125
+   PASS  frozen       4 of 4 items passed, 141 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tau_engine_1125: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   signoff run signoff/tau_engine_spare.toml -D flow=build/spare -D start=build/flow --release -j 4 --out build/signoff/release16_spare
+   PASS  frozen       4 of 4 items passed, 152 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tau_engine_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+CI passed at ``18f44eb``, the commit that landed these figures (2,629 s).
+
 What stays open
 ---------------
 

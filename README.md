@@ -54,7 +54,7 @@ SDC sets no `set_max_transition -clock_path`.
 | 1.3 | `7c1b735` | `eco-03` | Functional ECO, APB answers at every core_clk period from 941 ps to 10 ns (wait limit 16, request tag) |
 | 1.4 | `19219b5` (release runs) | `views-01` | Timing models with early and late data at SS, TT and FF in both modes, read back against the block; layout of 1.3 |
 | 1.5 | `ee2ac57` (release runs) | `grade-03`, `build-01` | 1.125 GHz grade on the same footprint; one-period bounds from the period; `make signoff` in parallel parts |
-| 1.6 | not cut | `build-02` | APB handshake and row staging fixed; the grade and a spare base with 55 islands, both new runs |
+| 1.6 | `9f04ee3` (release runs) | `build-02` | APB handshake and row staging fixed; the grade and a spare base with 55 islands, both new runs |
 
 Releases 1.3 to 1.5 carry the APB faults that release 1.6 fixes, and
 releases up to 1.5 the row staging fault. `doc/releases.rst` gives each
@@ -67,8 +67,7 @@ released, and its netlist patch does not apply to release 1.6's base.
 
 ## Open items
 
-Nothing is in `signoff/pending`. Release 1.6 is built and signed off but not cut: `--release` has not run
-for the two configurations, and `make ci` has not run at this commit. Weaknesses of the fix,
+Nothing is in `signoff/pending`. Weaknesses of release 1.6's fix,
 given in `runs/build-02.rst`: a presetn that abandons a request while
 core_clk is stopped between the two stages of the core's REQ synchronizer
 leaves a window that no test reaches; `apb_request_hold` fails on release
