@@ -75,7 +75,9 @@ came out byte for byte (``final.def`` md5 ``dd9411f4...``).
 
 Both configurations give SIGNOFF PASS with ``--release`` at ``9f04ee3``,
 30 checks each, the record 20 of 20 (``runs/build-02.rst``, The release
-runs), and CI passed at ``18f44eb``, the commit that landed the figures.
+runs), and CI passed at ``18f44eb``, the commit that landed the figures. A single ``make signoff`` from a fresh
+clone of ``9f04ee3`` rebuilt the three databases byte for byte in 14,243 s
+(``runs/build-03.rst``).
 
 Release 1.3's ECO flow and the metal revision stay in the tree but outside
 ``make signoff`` and CI. Release 1.3's database and release 1.5's grade

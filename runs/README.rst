@@ -382,3 +382,16 @@ and macros (3,898.5 um² of macros come on top).
      - 0 (router and deck)
      - 10,458
      - ``build-02.rst``
+   * - build-03
+     - release 1.6's clean build, a fresh clone of ``9f04ee3`` by one
+       ``make signoff``: release 1.2, the grade and the spare base byte
+       for byte those of ``build-02``, SIGNOFF PASS for the grade and the
+       spare base (29 checks each), own checks 11 of 11 and 12 of 12;
+       14,243 s
+     - +33.1 (grade), +33.6 (spare base), sign-off
+     - 0
+     - +10.0
+     - 0
+     - 0 (router and deck)
+     - 10,313 and 10,458
+     - ``build-03.rst``

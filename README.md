@@ -54,7 +54,7 @@ SDC sets no `set_max_transition -clock_path`.
 | 1.3 | `7c1b735` | `eco-03` | Functional ECO, APB answers at every core_clk period from 941 ps to 10 ns (wait limit 16, request tag) |
 | 1.4 | `19219b5` (release runs) | `views-01` | Timing models with early and late data at SS, TT and FF in both modes, read back against the block; layout of 1.3 |
 | 1.5 | `ee2ac57` (release runs) | `grade-03`, `build-01` | 1.125 GHz grade on the same footprint; one-period bounds from the period; `make signoff` in parallel parts |
-| 1.6 | `9f04ee3` (release runs) | `build-02` | APB handshake and row staging fixed; the grade and a spare base with 55 islands, both new runs |
+| 1.6 | `9f04ee3` (release runs) | `build-02`, `build-03` | APB handshake and row staging fixed; the grade and a spare base with 55 islands, both new runs |
 
 Releases 1.3 to 1.5 carry the APB faults that release 1.6 fixes, and
 releases up to 1.5 the row staging fault. `doc/releases.rst` gives each
@@ -109,10 +109,9 @@ The function of release 1.6 is release 1.2's `rtl/` and `tb/` with the
 patches in `eco/` and `release_1_6/`, applied to copies in each database's
 folder (`scripts/grade_src.sh`). Each flow stage reruns only when the
 digest of its inputs changes, so `build/` can be a link to a cache folder.
-Release 1.6's build (`runs/build-02.rst`) ran in one clone in three
-commands, each keeping the stages that the one before had finished, and so
-has no single `make signoff` time; `make signoff` of three databases from a
-fresh clone ran 3 h 0 min at 8 threads in `build-01`. `make ci` took 28
+`make signoff` from a fresh clone of `9f04ee3` with an empty `build/`
+ran 3 h 57 min (14,243 s) and gave release 1.6's databases byte for byte
+(`runs/build-03.rst`). `make ci` took 28
 minutes at 4 threads at release 1.5 and has changed since.
 
 ## Repository
